@@ -48,7 +48,9 @@ grants, in this order:
 #. the other refill and drain words, in the same order as in step 2.
 
 At most one drain word is granted in each wing in one cycle, since each wing
-has one drain select. A beat's age counts the cycles since it reached the
+has one drain select. The waited write-back and a new one can both be granted
+in one cycle, on four different banks, so each bank selects its write data
+from the waited write-back, the new write-back or a refill word. A beat's age counts the cycles since it reached the
 head of its stream, and stops at 8. Both heads move on once all four of
 their words are granted.
 
@@ -60,16 +62,17 @@ The sequencer holds the next tap bundle of the sweep (tile ``n``, level
 request register, and requests it only when:
 
 * for ``k = 1``, refill plane ``n`` is complete, that is its last word has
-  been granted in an earlier cycle or in this one;
+  been granted;
 * for ``k >= 2``, the write-back of the bundle ``2 * ROWS`` places earlier in
-  the sweep has been granted in an earlier cycle or in this one;
+  the sweep has been granted;
 * for ``k = STEPS``, every word of drain plane ``n - F`` has been granted,
   because bundle ``(n, STEPS)`` write-backs reuse that plane's columns.
 
-A word granted to a write-back in cycle ``t`` is written at the end of
-``t + 1``, and a bundle granted in ``t + 1`` reads it at the end of
-``t + 2``, so a bundle may be granted in the cycle after the write-back that
-it reads. Words of levels below ``STEPS`` need no such rule: the ``F - 1``
+The sequencer sees a grant in the cycle in which it is made and loads its
+request register at the end of that cycle, so the earliest grant of a
+dependent bundle is in the next cycle. A word granted to a write-back in
+cycle ``t`` is written at the end of ``t + 1``, and a bundle granted in
+``t + 1`` reads it at the end of ``t + 2``, after the write. Words of levels below ``STEPS`` need no such rule: the ``F - 1``
 tiles between two uses of a column read them long before.
 
 Refill plane ``m`` is taken only once tile ``m - 2`` has issued a bundle,
@@ -89,8 +92,127 @@ Stride table
 The skews are chosen so that in the steady state a tap bundle and the
 write-back that meets it in the arbiter fall on disjoint banks. That
 write-back is that of the bundle granted ``ROUND_TRIP + 7`` cycles earlier.
-The reference model searches every ``STRIDE`` and ``OFFSET`` for each round
-trip and keeps the pair with the fewest cycles per tile.
+The reference model (``make model``) runs every ``STRIDE`` and ``OFFSET`` for
+each round trip, keeps the pair with the fewest cycles per tile, and on a tie
+the one with the fewest waited write-backs. The table below gives its choice
+for a 16-tile sweep with ``ROWS`` 16 and ``STEPS`` 4. The reset values of the
+registers are the pairs for a round trip of 12. The model's record in runs/
+gives every pair's count and the waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ROUND_TRIP``
+     - 8 banks: ``STRIDE``, ``OFFSET``
+     - Cycles
+     - 10 banks: ``STRIDE``, ``OFFSET``
+     - Cycles
+   * - 4
+     - 4, 2
+     - 128
+     - 4, 5
+     - 128
+   * - 5
+     - 2, 0
+     - 128
+     - 4, 8
+     - 131
+   * - 6
+     - 4, 5
+     - 128
+     - 6, 4
+     - 128
+   * - 7
+     - 3, 0
+     - 128
+     - 4, 1
+     - 128
+   * - 8
+     - 4, 2
+     - 128
+     - 3, 7
+     - 128
+   * - 9
+     - 4, 3
+     - 131
+     - 2, 1
+     - 128
+   * - 10
+     - 4, 5
+     - 128
+     - 2, 2
+     - 128
+   * - 11
+     - 4, 0
+     - 128
+     - 2, 2
+     - 128
+   * - 12
+     - 4, 2
+     - 128
+     - 2, 5
+     - 128
+   * - 13
+     - 6, 0
+     - 128
+     - 2, 3
+     - 128
+   * - 14
+     - 2, 2
+     - 128
+     - 4, 5
+     - 128
+   * - 15
+     - 4, 0
+     - 128
+     - 1, 7
+     - 128
+   * - 16
+     - 4, 2
+     - 128
+     - 1, 7
+     - 128
+   * - 17
+     - 3, 0
+     - 129
+     - 1, 7
+     - 128
+   * - 18
+     - 4, 5
+     - 128
+     - 1, 7
+     - 128
+   * - 19
+     - 4, 2
+     - 128
+     - 1, 0
+     - 128
+   * - 20
+     - 4, 2
+     - 128
+     - 2, 2
+     - 128
+   * - 21
+     - 2, 0
+     - 128
+     - 2, 2
+     - 128
+   * - 22
+     - 4, 5
+     - 128
+     - 2, 5
+     - 128
+   * - 23
+     - 4, 0
+     - 128
+     - 2, 3
+     - 128
+   * - 24
+     - 4, 2
+     - 128
+     - 4, 5
+     - 128
+
 
 Pipeline
 --------

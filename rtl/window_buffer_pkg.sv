@@ -41,11 +41,11 @@ package window_buffer_pkg;
 
   // skews for the reset round trip, from the stride table
   function automatic logic [3:0] reset_stride(input int banks);
-    return (banks == 10) ? 4'd2 : 4'd3;
+    return (banks == 10) ? 4'd2 : 4'd4;
   endfunction
 
   function automatic logic [3:0] reset_offset(input int banks);
-    return (banks == 10) ? 4'd3 : 4'd0;
+    return (banks == 10) ? 4'd5 : 4'd2;
   endfunction
 
   function automatic logic [7:0] reset_base(input int level);

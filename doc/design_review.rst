@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+had only the requirements and the plan. Each finding below came with a
+failing case worked through the plan, and the plan was changed for each. A
+second reading of the revised plan added the cases R1 to R4. The last column
+names the bench run or flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - A write-back's two banks meet a tap bundle's four in 5 of 8 relative positions, and where they meet depends on the lane round trip. The same stride gave 128 cycles at one round trip and 188 at another.
+     - high
+     - The round trip is a register, the skews (``STRIDE``, ``OFFSET``) are chosen per round trip by the reference model, and a write-back may wait one cycle.
+     - Model stride table; bench ``workload`` (FIGURE tile_cycles)
+   * - O2
+     - The write-back's grant cycle was also its transport across the block to three arbiter copies.
+     - high
+     - Transport register in each wing at W+1, grant at W+2 (W+3 after a wait).
+     - Placed timing of the transport and grant paths; bench ``workload`` (writeback_latency_cycles)
+   * - O3
+     - Drain words granted out of order fill the drain FIFO with younger beats while the head beat waits for a starved bank.
+     - medium
+     - A FIFO place is reserved for a whole beat, in beat order, before any of its words is granted.
+     - Bench ``drain`` (stride that starves one bank, ready low for 2,000 cycles)
+   * - O4
+     - A ring read crossing to the core cannot answer within one ring cycle of pass-through.
+     - medium
+     - Configuration registers and a copy of the status live in the ring domain.
+     - Bench ``ring`` (every register read in back-to-back frames)
+   * - O5
+     - Bundles that start at banks 5, 6 or 7 come out with their words scrambled when wings emit in bank order.
+     - medium
+     - Wing outputs by slot, rotation select per slot, interleave by the parity of the first bank.
+     - Bench ``wrap`` (every start bank)
+   * - L1
+     - A core reset during the commit handshake repeats the commit on default configuration while the ring reports success.
+     - high
+     - Configuration travels whole in a transfer register without reset, a pending commit is taken after the reset, status has a sticky core-reset bit, neither side starts a handshake before seeing the other side low.
+     - Bench ``core_reset`` (3, 12 and 40 cycles at each handshake phase), ``ring_reset``
+   * - L2
+     - With ``drain_tready`` only into a register, every beat is sent twice or a beat is withdrawn.
+     - high
+     - Two-beat output stage whose load enables ``drain_tready`` drives directly.
+     - Bench ``drain`` (ready high, toggling, low for 2,000 cycles)
+   * - L3
+     - On a core reset alone ``refill_tready`` stays high in the first reset cycle, later planes are misaligned, ``refill_tlast`` is unread and a drain packet is cut without notice.
+     - high
+     - ``refill_tready`` gated by the synchronous reset, ``refill_tlast`` checked against the plane length with a framing error and realignment, ``DRAIN_CUT`` in the status.
+     - Bench ``core_reset``, ``refill``
+   * - L4
+     - Register writes reach the sequencer mid-tile (an equality end test never matches, a stride change remaps written words, a stride of 12 wraps with 10 banks).
+     - medium
+     - Snapshot taken at sweep start, end tests by comparison, a skew of ``BANKS`` or more refused.
+     - Bench ``ring`` (writes while a sweep runs, out-of-range values)
+   * - L5
+     - Clock gates in front of control state keep random pointers through a synchronous reset, and the arbiter copies disagree for good.
+     - medium
+     - Control state is never gated, a gate in front of a register with a reset is opened by the reset, an assertion checks that the arbiter copies agree.
+     - Bench ``random_init``; signoff gatesim
+   * - B1
+     - Interleaved bumps on a 50 um grid give each rail one bump per 5,000 um2, so the SRAM wings would drop about 5.6%.
+     - high
+     - Each rail's bumps 50 um apart with the grids offset by 25 um, several source points under a 16 um pad, M8 and M9 over the SRAM columns.
+     - IR drop run at floorplan; signoff ir
+   * - B2
+     - The floorplan held only for 8 banks and about 6,600 um2 of cells.
+     - high
+     - Core at least 176 um tall, banks 8 and 9 at the north edge with 10 banks, the floorplan redrawn from the trial synthesis.
+     - Trial synthesis record; floorplan check script
+   * - B3
+     - Registers behind clock gates whose test enable is held at 1 pass no edge in the flow's timer, so shift-mode hold is never repaired.
+     - medium
+     - The flow's constraints leave ``scan_enable`` free; only sign-off's shift mode holds it at 1.
+     - signoff timing in shift mode; ``--early`` in both modes in CI
+   * - R1
+     - A second commit loads the transfer register under a live request, so the core copies a mixture of two configurations or loses one.
+     - high
+     - A write to ``CONTROL`` while the request or the synchronized acknowledge is high is refused, with ``COMMIT_BUSY`` and ``REFUSED`` in ``RING_STATUS``.
+     - Bench ``ring`` (second commit refused)
+   * - R2
+     - A ring reset that ends inside a frame makes payload bytes look like a hop count, and the tail is forwarded as a new frame.
+     - high
+     - ``ring_in_frame`` is sampled in a flop without reset, and the node decodes and forwards nothing until it has seen the frame signal low.
+     - Bench ``ring_reset`` (reset ending mid-frame)
+   * - R3
+     - After a core reset the rest of a cut refill packet is stored as the new tile's first beats, and bundles read them before ``refill_tlast`` shows the error.
+     - high
+     - Bundles read a plane only once it is complete with a matching ``refill_tlast``, and after a short packet the next packet refills the same plane.
+     - Bench ``core_reset`` (reset in mid-refill)
+   * - R4
+     - A short core reset lets the core reload its status transfer register while the ring copies it.
+     - medium
+     - After a core reset the status request stays low and the transfer register unchanged for 64 core cycles, then the core waits for the acknowledge to be low.
+     - Bench ``core_reset`` (short resets at each status phase)
