@@ -463,9 +463,17 @@ The core takes a commit when no sweep is running. It then clears the status
 bits above, copies the configuration into its working snapshot and starts a
 sweep. A sweep ends when its last drain beat has left the drain port. A
 commit written while a sweep runs therefore waits, and register writes while
-a sweep runs change only the ring's registers, never the running sweep. A
-commit still pending when a core reset ends is taken then. A ring reset in
-mid-handshake either lets the core take the commit whole, or drops it.
+a sweep runs change only the ring's registers, never the running sweep.
+
+A commit still pending when a core reset ends is taken 64 core cycles after
+the reset, so that a request level that was already stale when the reset came
+has time to fall. A core reset after the core has taken a commit, but before
+the ring has seen the acknowledge, can make the core take the same commit
+again once those 64 cycles have passed, and the sweep then starts again with
+the same configuration. A ring reset in mid-handshake either lets the core
+take the commit whole, or drops it. ``COMMIT_BUSY`` can read 1, and a write
+to ``CONTROL`` be refused, for up to three ``ring_clk`` cycles after a ring
+reset that caught the core's acknowledge high.
 
 Resets
 ------
@@ -484,7 +492,8 @@ snapshot returns to the reset values of the registers, and ``CORE_RESET`` is
 set. The window's SRAM contents are left as they were, but no later sweep
 reads a word that it has not written. Write-backs that arrive after the reset
 for bundles sent before it are dropped and set ``WB_ERROR``. After a core
-reset the core waits 64 cycles before it sends its status again.
+reset the core waits 64 cycles before it sends its status again or takes a
+commit.
 
 A ring reset returns the registers to their reset values and leaves the
 core's sweep running with the snapshot that it holds.
