@@ -255,7 +255,11 @@ Pipeline
    * - G+5
      - tap bundle at the pins
      -
-     - narrowing, second stage, into the reserved FIFO place
+     - narrowing, second stage
+   * - G+6
+     -
+     -
+     - into the reserved FIFO place
 
 Refill beats are taken into a skid register at the north edge, widened in one
 cycle and written to a four-beat refill buffer. The head beat of the buffer is
