@@ -174,8 +174,8 @@ A word is defined in a sweep once it has been written in that sweep: level 0
 words by refill (word ``w`` of plane ``w div 4``; row ``r`` of a plane is
 beat ``r``, and point ``4 (w mod 4) + j`` of the beat is point ``j`` of the
 word), and higher levels by write-backs. The halo words west of a sweep's
-first fragment (words ``-2`` and ``-1`` of level 0, and words ``-k - 1`` and
-``-k`` of level ``k``) are never written, so the points that a bundle takes
+first fragment (words ``-k - 2`` and ``-k - 1`` of level ``k``, for every
+level from 0) are never written, so the points that a bundle takes
 from them are undefined. Every other point of every bundle is defined, and
 equals the value last written to it in the sweep. Refill values are widened
 to FP32 exactly.
@@ -330,9 +330,11 @@ takes effect at the end of byte 3's cycle, so a read in the next frame returns
 the new value.
 
 While the ring node is in reset, ``ring_out_frame`` is low and input is
-ignored. After that the node ignores and passes on nothing until it
-has seen ``ring_in_frame`` low, so the tail of a frame that was cut by the
-reset is dropped.
+ignored. After that the node ignores and passes on nothing until it has seen
+``ring_in_frame`` low, so the tail of a frame that was cut by the reset is
+dropped. The frame signal is sampled in the reset too, so a frame that starts
+in the first cycle after the reset is served if the frame signal was low in
+the last cycle of the reset.
 
 Registers
 ---------
@@ -467,10 +469,9 @@ a sweep runs change only the ring's registers, never the running sweep.
 
 A commit still pending when a core reset ends is taken 64 core cycles after
 the reset, so that a request level that was already stale when the reset came
-has time to fall. A core reset after the core has taken a commit, but before
-the ring has seen the acknowledge, can make the core take the same commit
-again once those 64 cycles have passed, and the sweep then starts again with
-the same configuration. A ring reset in mid-handshake either lets the core
+has time to fall. The core's acknowledge keeps its level through a core
+reset, so a commit that the core took before the reset is never taken again.
+A ring reset in mid-handshake either lets the core
 take the commit whole, or drops it. ``COMMIT_BUSY`` can read 1, and a write
 to ``CONTROL`` be refused, for up to three ``ring_clk`` cycles after a ring
 reset that caught the core's acknowledge high.

@@ -74,11 +74,10 @@ module core_handshake (
     end
   end
 
-  // Commit acknowledge
+  // Keep the acknowledge through a core reset. A commit taken just before
+  // the reset would otherwise be taken again while the ring still requests.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      commit_acknowledge <= 1'b0;
-    end else if (commit_take && commit_pending) begin
+    if (commit_take && commit_pending) begin
       commit_acknowledge <= 1'b1;
     end else if (!request_seen) begin
       commit_acknowledge <= 1'b0;

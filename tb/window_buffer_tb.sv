@@ -1,0 +1,1930 @@
+// Window buffer testbench
+
+module window_buffer_tb;
+
+  import window_buffer_tb_pkg::*;
+
+  localparam int DRAIN_HIGH = 0;
+  localparam int DRAIN_TOGGLE = 1;
+  localparam int DRAIN_RANDOM = 2;
+  localparam int DRAIN_LOW = 3;
+
+  localparam int REFILL_BURST = 0;
+  localparam int REFILL_RANDOM = 1;
+  localparam int REFILL_PACKET_GAPS = 2;
+
+  localparam int IDLE_BEFORE_DROP = 400;
+  localparam int STATUS_POLLS = 40;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic ring_clk;
+  logic ring_rst_n;
+  logic scan_enable;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic [255:0] refill_tdata;
+  logic refill_tvalid;
+  logic refill_tlast;
+  logic refill_tready;
+  logic [255:0] drain_tdata;
+  logic drain_tvalid;
+  logic drain_tlast;
+  logic drain_tready;
+  logic [511:0] tap_data;
+  logic tap_valid;
+  logic [1:0] tap_step;
+  logic [255:0] writeback_data;
+  logic writeback_valid;
+  logic [7:0] ring_in_data;
+  logic ring_in_frame;
+  logic [7:0] ring_out_data;
+  logic ring_out_frame;
+
+  window_buffer dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_enable(scan_enable),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .refill_tdata(refill_tdata),
+    .refill_tvalid(refill_tvalid),
+    .refill_tlast(refill_tlast),
+    .refill_tready(refill_tready),
+    .drain_tdata(drain_tdata),
+    .drain_tvalid(drain_tvalid),
+    .drain_tlast(drain_tlast),
+    .drain_tready(drain_tready),
+    .tap_data(tap_data),
+    .tap_valid(tap_valid),
+    .tap_step(tap_step),
+    .writeback_data(writeback_data),
+    .writeback_valid(writeback_valid),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame)
+  );
+
+  // run settings
+  string test_name;
+  real core_period_ns;
+  real ring_period_ns;
+  real ring_phase_ns;
+  real watchdog_ns;
+
+  // bench control
+  bit bench_ready;
+  bit judging;
+  bit ring_judging;
+  bit failed;
+  longint core_cycle;
+  longint ring_cycle;
+
+  // reset models
+  logic core_sync_first;
+  logic core_sync_second;
+  logic core_reset_previous;
+  logic ring_sync_first;
+  logic ring_sync_second;
+  logic ring_reset_previous;
+  int core_resets;
+  int ring_resets;
+  int sweeps_started_at_reset;
+
+  // commits and the running sweep
+  sweep_config_t commit_queue [$];
+  sweep_config_t sweep;
+  bit sweep_active;
+  int commit_serial;
+  int sweeps_started;
+  int sweeps_done;
+  int commits_dropped;
+  int idle_cycles;
+
+  // scoreboard
+  logic [127:0] window_word [int];
+  longint bundle_cycle [int];
+  longint tile_first_cycle [int];
+  realtime tile_first_time [int];
+  int bundles_seen;
+  int planes_complete;
+  int distance_min;
+  int distance_max;
+  int finished_distance_min;
+  int finished_distance_max;
+  longint last_bundle_cycle;
+  bit start_bank_seen [BANKS];
+
+  // lanes
+  lane_entry_t lane_queue [$];
+  int outstanding;
+  int snapshot_round_trip;
+  longint tap_cycle_history [64];
+  int writeback_corner_percent;
+  bit writeback_corner_sequence;
+  int single_corner_index;
+  bit stray_writeback_request;
+  bit offslot_request;
+  bit first_cycle_writeback;
+  longint last_error_writeback_cycle;
+  int writebacks_sent;
+
+  // refill DMA
+  refill_beat_t refill_queue [$];
+  packet_request_t packet_requests [$];
+  bit refill_offering;
+  bit refill_packet_open;
+  int refill_mode;
+  int refill_duty;
+  int refill_gap_max;
+  int refill_gap_left;
+  int half_corner_index;
+  logic [255:0] taken_beats [$];
+  int plane_deadline_tile [$];
+  longint plane_deadline_cycle [$];
+  int frame_errors_seen;
+  int refill_beats_taken;
+
+  // drain sink
+  int drain_mode;
+  int drain_plane;
+  int drain_row;
+  bit drain_offered;
+  bit drain_waiting;
+  logic [255:0] drain_held_data;
+  logic drain_held_last;
+  int drain_beats_taken;
+
+  // expected core status
+  logic [4:0] status_value;
+  logic [4:0] status_known;
+
+  // ring master
+  ring_frame_t ring_queue [$];
+  ring_frame_t ring_current;
+  bit ring_sending;
+  int ring_byte_index;
+  int ring_gap_left;
+  int ring_frame_serial;
+  int drive_frame_id;
+  int drive_index;
+  bit drive_last;
+  logic [1:0] drive_refusal;
+  logic previous_in_frame;
+  logic [7:0] ring_result_data [int];
+  logic [7:0] ring_result_response [int];
+  bit ring_result_dropped [int];
+  bit ring_frame_done [int];
+
+  // ring node model
+  logic [7:0] shadow [16];
+  bit refused_flag;
+  bit node_armed;
+  int node_index;
+  bit node_served;
+  bit node_write;
+  int node_address;
+  logic [1:0] node_refusal;
+  logic [7:0] shadow_write_data;
+  int last_commit_serial;
+  int byte3_frame_id;
+
+  // expected ring output in the next cycle
+  bit expect_set;
+  bit expect_frame;
+  bit expect_lenient;
+  bit expect_ambiguous;
+  logic [7:0] expect_data;
+  logic [7:0] expect_mask;
+  int expect_frame_id;
+  int expect_index;
+  bit expect_frame_end;
+  int expect_commit;
+
+  // report and stop
+  function automatic void fail(input string reason);
+    if (!failed) $display("BENCH FAIL: %s (%0.3f ns, core cycle %0d, ring cycle %0d)", reason, $realtime, core_cycle, ring_cycle);
+    failed = 1;
+    $finish;
+  endfunction
+
+  function automatic void progress(input string text);
+    if (failed) return;
+    $display("[%10.1f ns] %s", $realtime, text);
+  endfunction
+
+  function automatic int word_key(input int level, input int row, input int word);
+    return (level << 16) | (row << 11) | (word + 8);
+  endfunction
+
+  function automatic int modulo(input int value, input int divisor);
+    return ((value % divisor) + divisor) % divisor;
+  endfunction
+
+  // map a bundle number to its place in the sweep
+  function automatic void decode_bundle(input int bundle, output int tile, output int level, output int row, output int first_word);
+    int per_tile;
+    int index;
+
+    per_tile = 2 * int'(sweep.rows) * int'(sweep.steps);
+    tile = bundle / per_tile;
+    index = bundle % per_tile;
+    level = 1 + index / (2 * int'(sweep.rows));
+    row = (index % (2 * int'(sweep.rows))) / 2;
+    first_word = 4 * tile - level - 1 + 2 * (index % 2);
+  endfunction
+
+  // core side
+
+  always @(posedge clk) begin
+    core_sync_first <= rst_n;
+    core_sync_second <= core_sync_first;
+  end
+
+  always @(negedge clk) begin
+    if (bench_ready) core_step();
+  end
+
+  function automatic void core_step();
+    bit reset_now;
+    bit reset_first;
+    bit reset_ended;
+
+    core_cycle++;
+    if (!judging) begin
+      drive_core_idle();
+      return;
+    end
+    reset_now = !core_sync_second;
+    reset_first = reset_now && !core_reset_previous;
+    reset_ended = !reset_now && core_reset_previous;
+
+    build_packets();
+    if (scan_out !== 16'h0000) fail($sformatf("scan_out is %h, not 0", scan_out));
+    check_reset_outputs(reset_now, reset_first);
+    watch_taps(reset_now);
+    watch_drain(reset_now, reset_ended);
+    drive_refill(reset_ended);
+    drive_writeback(reset_now, reset_ended);
+    check_plane_deadlines();
+    if (reset_first) apply_core_reset();
+    track_idle(reset_now);
+    core_reset_previous = reset_now;
+  endfunction
+
+  function automatic void drive_core_idle();
+    refill_tvalid = 1'b0;
+    refill_tdata = {8{$urandom}};
+    refill_tlast = 1'b0;
+    drain_tready = 1'b0;
+    writeback_valid = 1'b0;
+    writeback_data = {8{$urandom}};
+  endfunction
+
+  // Give tap_valid and drain_tvalid one cycle to fall, since a registered output sees the
+  // synchronous reset only at the next edge. refill_tready must be low at once.
+  function automatic void check_reset_outputs(input bit reset_now, input bit reset_first);
+    if (!reset_now) return;
+    if (refill_tready) fail("refill_tready is high during a core reset");
+    if (reset_first) return;
+    if (tap_valid) fail("tap_valid is high during a core reset");
+    if (drain_tvalid) fail("drain_tvalid is high during a core reset");
+  endfunction
+
+  // taps
+  function automatic void watch_taps(input bit reset_now);
+    lane_entry_t entry;
+
+    if (!tap_valid) return;
+    if (!sweep_active) fail("tap_valid is high with no sweep running");
+    check_bundle();
+    entry.due = 64'(core_cycle + longint'(sweep.round_trip));
+    entry.bundle = 32'(bundles_seen);
+    entry.serial = sweep.serial;
+    lane_queue.push_back(entry);
+    tap_cycle_history[6'(core_cycle)] = core_cycle;
+    if (!reset_now) outstanding++;
+    bundles_seen++;
+    last_bundle_cycle = core_cycle;
+  endfunction
+
+  function automatic void check_bundle();
+    int tile;
+    int level;
+    int row;
+    int first_word;
+    int word;
+    int key;
+    int total;
+    int distance;
+    int bank;
+    logic [127:0] expected;
+    logic [127:0] actual;
+
+    total = 2 * int'(sweep.rows) * int'(sweep.steps) * int'(sweep.tiles);
+    if (bundles_seen >= total) fail($sformatf("tap bundle %0d appears, but the sweep has %0d", bundles_seen, total));
+    decode_bundle(bundles_seen, tile, level, row, first_word);
+    if (int'(tap_step) != level - 1) begin
+      fail($sformatf("bundle %0d (tile %0d, level %0d, row %0d): tap_step %0d, expected %0d", bundles_seen, tile, level - 1, row, tap_step, level - 1));
+    end
+
+    // compare every defined point
+    for (int q = 0; q < 4; q++) begin
+      word = first_word + q;
+      if (word < 1 - level) continue;
+      key = word_key(level - 1, row, word);
+      if (!window_word.exists(key)) begin
+        fail($sformatf("bundle %0d reads level %0d row %0d word %0d before it is written", bundles_seen, level - 1, row, word));
+      end
+      expected = window_word[key];
+      actual = tap_data[128*q+:128];
+      for (int p = 0; p < 4; p++) begin
+        if (actual[32*p+:32] !== expected[32*p+:32]) begin
+          fail($sformatf("bundle %0d (tile %0d, level %0d, row %0d), tap_data point %0d: %h, expected %h (level %0d word %0d)",
+                         bundles_seen, tile, level - 1, row, 4 * q + p, actual[32*p+:32], expected[32*p+:32], level - 1, word));
+        end
+      end
+    end
+
+    // record timing and the bank that the bundle starts on
+    bundle_cycle[bundles_seen] = core_cycle;
+    if (bundles_seen % (2 * int'(sweep.rows) * int'(sweep.steps)) == 0) begin
+      tile_first_cycle[tile] = core_cycle;
+      tile_first_time[tile] = $realtime;
+    end
+    if (level >= 2) begin
+      distance = int'(core_cycle - bundle_cycle[bundles_seen - 2 * int'(sweep.rows)]) - int'(sweep.round_trip);
+      if (distance < distance_min) distance_min = distance;
+      if (distance > distance_max) distance_max = distance;
+    end
+    bank = modulo(modulo(first_word, 2 * BANKS) + int'(sweep.stride) * row + int'(sweep.offset) * (level - 1), BANKS);
+    start_bank_seen[bank] = 1'b1;
+  endfunction
+
+  // write-backs
+  function automatic void drive_writeback(input bit reset_now, input bit reset_ended);
+    lane_entry_t entry;
+    logic [255:0] data;
+    longint slot;
+    bit send;
+
+    send = 1'b0;
+    data = {8{$urandom}};
+    if (lane_queue.size() > 0 && lane_queue[0].due == 64'(core_cycle)) begin
+      entry = lane_queue.pop_front();
+      if (offslot_request && sweep_active && entry.serial == sweep.serial
+          && !(lane_queue.size() > 0 && lane_queue[0].due == 64'(core_cycle + 1))) begin
+        offslot_request = 1'b0;
+        entry.due = 64'(core_cycle + 1);
+        lane_queue.push_front(entry);
+        progress($sformatf("lanes: write-back of bundle %0d held one cycle off its slot", entry.bundle));
+      end else begin
+        send = 1'b1;
+        for (int i = 0; i < 8; i++) data[32*i+:32] = next_single();
+        if (sweep_active && entry.serial == sweep.serial) store_writeback(int'(entry.bundle), data);
+      end
+    end else if (stray_writeback_request || (reset_ended && first_cycle_writeback)) begin
+      stray_writeback_request = 1'b0;
+      send = 1'b1;
+      progress("lanes: write-back presented with no bundle waiting for it");
+    end
+    writeback_valid = send;
+    writeback_data = data;
+    if (!send) return;
+    writebacks_sent++;
+    if (reset_now) return;
+
+    // follow the block's own count of bundles waiting for write-backs
+    if (outstanding == 0) begin
+      note_writeback_error();
+    end else begin
+      outstanding--;
+      slot = core_cycle - longint'(snapshot_round_trip);
+      if (tap_cycle_history[6'(slot)] != slot) note_writeback_error();
+    end
+  endfunction
+
+  function automatic logic [31:0] next_single();
+    if (writeback_corner_sequence) begin
+      single_corner_index++;
+      return corner_single(single_corner_index - 1);
+    end
+    return random_single(writeback_corner_percent);
+  endfunction
+
+  function automatic void store_writeback(input int bundle, input logic [255:0] data);
+    int tile;
+    int level;
+    int row;
+    int first_word;
+
+    decode_bundle(bundle, tile, level, row, first_word);
+    window_word[word_key(level, row, first_word + 1)] = data[127:0];
+    window_word[word_key(level, row, first_word + 2)] = data[255:128];
+  endfunction
+
+  // Mark the bit unknown when a commit may be taken in the same cycles, because the take clears it.
+  function automatic void note_writeback_error();
+    last_error_writeback_cycle = core_cycle;
+    if (!sweep_active && commit_queue.size() > 0) begin
+      status_known[WB_ERROR] = 1'b0;
+    end else begin
+      status_value[WB_ERROR] = 1'b1;
+      status_known[WB_ERROR] = 1'b1;
+    end
+  endfunction
+
+  // refill
+  function automatic void build_packets();
+    packet_request_t request;
+    refill_beat_t beat;
+
+    while (packet_requests.size() > 0) begin
+      request = packet_requests.pop_front();
+      for (int row = 0; row < int'(request.beats); row++) begin
+        for (int i = 0; i < 16; i++) begin
+          if (request.corner_sequence) begin
+            beat.data[16*i+:16] = corner_half(half_corner_index);
+            half_corner_index++;
+          end else begin
+            beat.data[16*i+:16] = random_half(int'(request.corner_percent));
+          end
+        end
+        beat.last = row == int'(request.beats) - 1;
+        beat.serial = request.serial;
+        refill_queue.push_back(beat);
+      end
+    end
+  endfunction
+
+  function automatic void drive_refill(input bit reset_ended);
+    refill_beat_t beat;
+    bit go;
+
+    if (!refill_offering && refill_queue.size() > 0) begin
+      go = reset_ended;
+      case (refill_mode)
+        REFILL_RANDOM: go |= ($urandom_range(99) < refill_duty);
+        REFILL_PACKET_GAPS: begin
+          if (refill_packet_open || refill_gap_left == 0) go = 1'b1;
+          else refill_gap_left--;
+        end
+        default: go = 1'b1;
+      endcase
+      refill_offering = go;
+    end
+    refill_tvalid = refill_offering;
+    refill_tdata = refill_offering ? refill_queue[0].data : {8{$urandom}};
+    refill_tlast = refill_offering ? refill_queue[0].last : 1'($urandom);
+
+    if (refill_tready) begin
+      if (!sweep_active) promote();
+      if (planes_complete >= int'(sweep.tiles)) fail($sformatf("refill_tready is high after all %0d planes of the sweep", sweep.tiles));
+    end
+    if (!(refill_offering && refill_tready)) return;
+
+    // beat taken at the end of this cycle
+    beat = refill_queue.pop_front();
+    refill_offering = 1'b0;
+    refill_packet_open = !beat.last;
+    if (beat.last) refill_gap_left = refill_gap_max > 0 ? $urandom_range(refill_gap_max) : 0;
+    receive_beat(beat);
+  endfunction
+
+  function automatic void receive_beat(input refill_beat_t beat);
+    refill_beats_taken++;
+    taken_beats.push_back(beat.data);
+    if (taken_beats.size() == 1 && planes_complete >= 2) begin
+      plane_deadline_tile.push_back(planes_complete - 2);
+      plane_deadline_cycle.push_back(core_cycle + 6);
+    end
+    if (!beat.last) return;
+    if (taken_beats.size() == int'(sweep.rows)) begin
+      store_plane(planes_complete);
+      planes_complete++;
+    end else begin
+      frame_errors_seen++;
+      status_value[FRAME_ERROR] = 1'b1;
+      status_known[FRAME_ERROR] = 1'b1;
+      progress($sformatf("refill: packet of %0d beats for plane %0d discarded (ROWS %0d)", taken_beats.size(), planes_complete, sweep.rows));
+    end
+    taken_beats.delete();
+  endfunction
+
+  function automatic void store_plane(input int plane);
+    logic [127:0] word;
+
+    for (int row = 0; row < int'(sweep.rows); row++) begin
+      for (int q = 0; q < 4; q++) begin
+        for (int p = 0; p < 4; p++) word[32*p+:32] = widen_half(taken_beats[row][16*(4*q+p)+:16]);
+        window_word[word_key(0, row, 4 * plane + q)] = word;
+      end
+    end
+  endfunction
+
+  // Check that plane m from 2 on follows the first bundle of tile m - 2, which reaches the tap pins one tap latency after its grant.
+  function automatic void check_plane_deadlines();
+    while (plane_deadline_tile.size() > 0) begin
+      if (tile_first_cycle.exists(plane_deadline_tile[0])) begin
+        void'(plane_deadline_tile.pop_front());
+        void'(plane_deadline_cycle.pop_front());
+      end else if (core_cycle > plane_deadline_cycle[0]) begin
+        fail($sformatf("refill plane %0d was taken before tile %0d issued a bundle", plane_deadline_tile[0] + 2, plane_deadline_tile[0]));
+      end else begin
+        break;
+      end
+    end
+  endfunction
+
+  // drain
+  function automatic void watch_drain(input bit reset_now, input bit reset_ended);
+    bit ready;
+
+    case (drain_mode)
+      DRAIN_TOGGLE: ready = core_cycle[0];
+      DRAIN_RANDOM: ready = 1'($urandom);
+      DRAIN_LOW: ready = 1'b0;
+      default: ready = 1'b1;
+    endcase
+    if (reset_ended) ready = 1'b1;
+    drain_tready = ready;
+
+    // hold while waiting
+    if (drain_waiting && !reset_now) begin
+      if (!drain_tvalid) fail($sformatf("drain_tvalid fell before plane %0d beat %0d was taken", drain_plane, drain_row));
+      if (drain_tdata !== drain_held_data || drain_tlast !== drain_held_last) begin
+        fail($sformatf("drain beat changed while drain_tready was low: tdata %h, was %h", drain_tdata, drain_held_data));
+      end
+    end
+    drain_waiting = 1'b0;
+    if (!drain_tvalid) return;
+    if (!sweep_active) fail("drain_tvalid is high with no sweep running");
+    check_drain_beat();
+    drain_offered = 1'b1;
+    if (!ready) begin
+      drain_waiting = 1'b1;
+      drain_held_data = drain_tdata;
+      drain_held_last = drain_tlast;
+      return;
+    end
+
+    // beat taken
+    drain_offered = 1'b0;
+    drain_beats_taken++;
+    drain_row++;
+    if (drain_row < int'(sweep.rows)) return;
+    drain_row = 0;
+    drain_plane++;
+    if (drain_plane == int'(sweep.tiles)) end_sweep();
+  endfunction
+
+  function automatic void check_drain_beat();
+    int word;
+    int key;
+    logic [15:0] expected;
+    logic [15:0] actual;
+
+    if (drain_tlast !== (drain_row == int'(sweep.rows) - 1)) begin
+      fail($sformatf("drain plane %0d beat %0d: drain_tlast %0d", drain_plane, drain_row, drain_tlast));
+    end
+    for (int q = 0; q < 4; q++) begin
+      word = 4 * drain_plane - int'(sweep.steps) + q;
+      key = word_key(int'(sweep.steps), drain_row, word);
+      if (!window_word.exists(key)) begin
+        fail($sformatf("drain plane %0d beat %0d holds level %0d word %0d before it is written", drain_plane, drain_row, sweep.steps, word));
+      end
+      for (int p = 0; p < 4; p++) begin
+        expected = round_single(window_word[key][32*p+:32]);
+        actual = drain_tdata[16*(4*q+p)+:16];
+        if (actual !== expected) begin
+          fail($sformatf("drain plane %0d beat %0d, point %0d: %h, expected %h from FP32 %h",
+                         drain_plane, drain_row, 4 * q + p, actual, expected, window_word[key][32*p+:32]));
+        end
+      end
+    end
+  endfunction
+
+  // sweep start and end
+  function automatic void promote();
+    if (commit_queue.size() == 0) fail("refill_tready is high with no commit outstanding");
+    sweep = commit_queue.pop_front();
+    sweep_active = 1'b1;
+    sweeps_started++;
+    window_word.delete();
+    bundle_cycle.delete();
+    tile_first_cycle.delete();
+    tile_first_time.delete();
+    plane_deadline_tile.delete();
+    plane_deadline_cycle.delete();
+    bundles_seen = 0;
+    planes_complete = 0;
+    drain_plane = 0;
+    drain_row = 0;
+    drain_offered = 1'b0;
+    distance_min = 1 << 30;
+    distance_max = -(1 << 30);
+    snapshot_round_trip = int'(sweep.round_trip);
+    status_value[BUSY] = 1'b1;
+    status_value[CORE_RESET] = 1'b0;
+    status_value[FRAME_ERROR] = 1'b0;
+    status_value[DRAIN_CUT] = 1'b0;
+    status_value[WB_ERROR] = 1'b0;
+    status_known = 5'b11111;
+    if (core_cycle - last_error_writeback_cycle < 64) status_known[WB_ERROR] = 1'b0;
+    progress($sformatf("sweep %0d started: ROWS %0d, STEPS %0d, STRIDE %0d, OFFSET %0d, ROUND_TRIP %0d, TILES %0d",
+                       sweep.serial, sweep.rows, sweep.steps, sweep.stride, sweep.offset, sweep.round_trip, sweep.tiles));
+  endfunction
+
+  function automatic void end_sweep();
+    int total;
+
+    total = 2 * int'(sweep.rows) * int'(sweep.steps) * int'(sweep.tiles);
+    if (bundles_seen != total) fail($sformatf("sweep ended after %0d of %0d tap bundles", bundles_seen, total));
+    if (planes_complete != int'(sweep.tiles)) fail($sformatf("sweep ended after %0d of %0d refill planes", planes_complete, sweep.tiles));
+    sweep_active = 1'b0;
+    sweeps_done++;
+    status_value[BUSY] = 1'b0;
+    finished_distance_min = distance_min;
+    finished_distance_max = distance_max;
+    progress($sformatf("sweep %0d done: %0d bundles and %0d drain beats checked", sweep.serial, bundles_seen, int'(sweep.rows) * int'(sweep.tiles)));
+  endfunction
+
+  // core reset arrives
+  function automatic void apply_core_reset();
+    core_resets++;
+    sweeps_started_at_reset = sweeps_started;
+    if (sweep_active) begin
+      if (drain_row > 0) begin
+        status_value[DRAIN_CUT] = 1'b1;
+        status_known[DRAIN_CUT] = 1'b1;
+      end else if (drain_offered) begin
+        status_known[DRAIN_CUT] = 1'b0;
+      end
+      drop_refill_packets(int'(sweep.serial));
+      sweep_active = 1'b0;
+      progress($sformatf("core reset: sweep %0d stopped after %0d bundles, plane %0d beat %0d drained", sweep.serial, bundles_seen, drain_plane, drain_row));
+    end else if (commit_queue.size() > 0) begin
+      commit_queue[0].uncertain = 1'b1;
+      progress("core reset: a commit may have been taken before it");
+    end else begin
+      progress("core reset");
+    end
+    status_value[BUSY] = 1'b0;
+    status_value[CORE_RESET] = 1'b1;
+    status_value[FRAME_ERROR] = 1'b0;
+    status_value[WB_ERROR] = 1'b0;
+    status_known[BUSY] = 1'b1;
+    status_known[CORE_RESET] = 1'b1;
+    status_known[FRAME_ERROR] = 1'b1;
+    status_known[WB_ERROR] = 1'b1;
+    taken_beats.delete();
+    plane_deadline_tile.delete();
+    plane_deadline_cycle.delete();
+    outstanding = 0;
+    snapshot_round_trip = int'(register_reset_value(ROUND_TRIP));
+    drain_waiting = 1'b0;
+    drain_offered = 1'b0;
+  endfunction
+
+  // Drop the packets of a commit that will not run. The packet on the bus stays, because AXI4-Stream must finish it.
+  function automatic void drop_refill_packets(input int serial);
+    refill_beat_t kept [$];
+    int head_end;
+
+    head_end = -1;
+    if (refill_offering || refill_packet_open) begin
+      head_end = 0;
+      while (head_end < refill_queue.size() - 1 && !refill_queue[head_end].last) head_end++;
+    end
+    foreach (refill_queue[i]) begin
+      if (i <= head_end || int'(refill_queue[i].serial) != serial) kept.push_back(refill_queue[i]);
+    end
+    refill_queue = kept;
+  endfunction
+
+  // settle commits whose fate a reset left open
+  function automatic void track_idle(input bit reset_now);
+    if (!sweep_active && !reset_now && commit_queue.size() > 0) idle_cycles++;
+    else idle_cycles = 0;
+    if (commit_queue.size() == 0 || idle_cycles < IDLE_BEFORE_DROP) return;
+    if (commit_queue[0].uncertain) begin
+      progress($sformatf("commit %0d was not carried out", commit_queue[0].serial));
+      drop_refill_packets(int'(commit_queue[0].serial));
+      void'(commit_queue.pop_front());
+      commits_dropped++;
+      idle_cycles = 0;
+    end else if (idle_cycles > 10 * IDLE_BEFORE_DROP) begin
+      fail($sformatf("commit %0d was never taken", commit_queue[0].serial));
+    end
+  endfunction
+
+  // ring side
+
+  always @(posedge ring_clk) begin
+    ring_sync_first <= ring_rst_n;
+    ring_sync_second <= ring_sync_first;
+  end
+
+  always @(negedge ring_clk) begin
+    if (bench_ready) ring_step();
+  end
+
+  function automatic void ring_step();
+    bit reset_now;
+    bit reset_next;
+    bit reset_ended;
+
+    ring_cycle++;
+    if (!ring_judging) begin
+      ring_in_frame = 1'b0;
+      ring_in_data = 8'($urandom);
+      previous_in_frame = 1'b0;
+      return;
+    end
+    reset_now = !ring_sync_second;
+    reset_next = !ring_sync_first;
+    reset_ended = !reset_now && ring_reset_previous;
+
+    check_ring_output();
+    drive_ring(reset_now, reset_ended);
+    model_ring_node(reset_now, reset_next, reset_ended);
+    if (reset_now && !ring_reset_previous) apply_ring_reset();
+    ring_reset_previous = reset_now;
+    previous_in_frame = ring_in_frame;
+  endfunction
+
+  function automatic void check_ring_output();
+    if (!expect_set) return;
+    if (expect_frame_end && expect_frame_id >= 0) ring_frame_done[expect_frame_id] = 1'b1;
+
+    // a frame that starts in the first cycle after a ring reset is served whole or ignored whole
+    if (expect_ambiguous) begin
+      if (!ring_out_frame) begin
+        node_armed = 1'b0;
+        node_index = -1;
+        if (expect_frame_id >= 0) ring_result_dropped[expect_frame_id] = 1'b1;
+        progress("ring: the frame that began in the first cycle after the reset was ignored");
+        return;
+      end
+      progress("ring: the frame that began in the first cycle after the reset was served");
+    end
+    if (expect_lenient && !ring_out_frame) return;
+
+    if (ring_out_frame !== expect_frame) begin
+      fail($sformatf("ring_out_frame %0d, expected %0d (frame %0d byte %0d)", ring_out_frame, expect_frame, expect_frame_id, expect_index));
+    end
+    if (!expect_frame) return;
+    if (((ring_out_data ^ expect_data) & expect_mask) != 8'h00) begin
+      fail($sformatf("ring_out_data %h, expected %h under mask %h (frame %0d byte %0d)", ring_out_data, expect_data, expect_mask, expect_frame_id, expect_index));
+    end
+    if (expect_frame_id >= 0 && expect_index == 2) ring_result_data[expect_frame_id] = ring_out_data;
+    if (expect_frame_id >= 0 && expect_index == 3) ring_result_response[expect_frame_id] = ring_out_data;
+
+    // the node decided on a commit that the bench could not predict
+    if (expect_commit >= 0) begin
+      refused_flag = ring_out_data[1];
+      if (ring_out_data[1]) remove_commit(expect_commit);
+    end
+  endfunction
+
+  function automatic void remove_commit(input int serial);
+    foreach (commit_queue[i]) begin
+      if (int'(commit_queue[i].serial) == serial) begin
+        commit_queue.delete(i);
+        return;
+      end
+    end
+    fail($sformatf("commit %0d was refused but has started a sweep", serial));
+  endfunction
+
+  function automatic logic [7:0] frame_byte(input ring_frame_t frame, input int index);
+    case (index)
+      0: return frame.hop;
+      1: return frame.command;
+      2: return frame.data;
+      3: return frame.response;
+      default: begin
+        if (!frame.trap) return 8'(int'(frame.id) * 29 + index * 13 + 5);
+        case (index % 4)
+          0: return 8'h00;
+          1: return {1'b1, 3'b000, 4'(ROWS)};
+          2: return 8'd5;
+          default: return 8'h00;
+        endcase
+      end
+    endcase
+  endfunction
+
+  function automatic void drive_ring(input bit reset_now, input bit reset_ended);
+    bit start;
+
+    drive_frame_id = -1;
+    drive_index = 0;
+    drive_last = 1'b0;
+    drive_refusal = REFUSAL_NONE;
+    if (!ring_sending) begin
+      start = 1'b0;
+      if (ring_queue.size() > 0) begin
+        if (ring_queue[0].after_reset) start = reset_ended;
+        else start = ring_gap_left == 0 && !reset_now;
+      end
+      if (ring_gap_left > 0) ring_gap_left--;
+      if (start) begin
+        ring_current = ring_queue.pop_front();
+        ring_sending = 1'b1;
+        ring_byte_index = 0;
+      end
+    end
+    if (!ring_sending) begin
+      ring_in_frame = 1'b0;
+      ring_in_data = 8'($urandom);
+      return;
+    end
+
+    // next byte of the frame
+    ring_in_frame = 1'b1;
+    ring_in_data = frame_byte(ring_current, ring_byte_index);
+    drive_frame_id = int'(ring_current.id);
+    drive_index = ring_byte_index;
+    drive_refusal = ring_current.refusal;
+    if (ring_byte_index == 3) byte3_frame_id = drive_frame_id;
+    ring_byte_index++;
+    drive_last = ring_byte_index == int'(ring_current.length);
+    if (drive_last) begin
+      ring_sending = 1'b0;
+      ring_gap_left = int'(ring_current.gap);
+    end
+  endfunction
+
+  // expected output one ring cycle after this input
+  function automatic void model_ring_node(input bit reset_now, input bit reset_next, input bit reset_ended);
+    bit refused;
+
+    expect_set = 1'b1;
+    expect_frame = 1'b0;
+    expect_data = 8'h00;
+    expect_mask = 8'hff;
+    expect_lenient = reset_next && !reset_now;
+    expect_ambiguous = 1'b0;
+    expect_frame_id = drive_frame_id;
+    expect_index = drive_index;
+    expect_frame_end = drive_last;
+    expect_commit = -1;
+    if (reset_now) begin
+      node_armed = 1'b0;
+      node_index = -1;
+      return;
+    end
+
+    // wait for the frame signal low after a reset
+    if (!node_armed) begin
+      if (!ring_in_frame) begin
+        node_armed = 1'b1;
+        node_index = -1;
+        return;
+      end
+      if (!(reset_ended && !previous_in_frame)) return;
+      node_armed = 1'b1;
+      node_index = -1;
+      expect_ambiguous = 1'b1;
+    end
+    if (!ring_in_frame) begin
+      node_index = -1;
+      return;
+    end
+
+    node_index++;
+    expect_frame = 1'b1;
+    expect_data = ring_in_data;
+    case (node_index)
+      0: begin
+        node_served = ring_in_data == 8'h00;
+        expect_data = ring_in_data - 8'd1;
+      end
+      1: begin
+        node_write = ring_in_data[7];
+        node_address = int'(ring_in_data[3:0]);
+        node_refusal = drive_refusal;
+      end
+      2: begin
+        if (node_served && node_write) shadow_write_data = ring_in_data;
+        if (node_served && !node_write) expect_read_value();
+      end
+      3: begin
+        if (node_served) begin
+          expect_data = ring_in_data | 8'h01;
+          if (node_write) begin
+            if (node_address == CONTROL && node_refusal == REFUSAL_UNKNOWN) begin
+              expect_mask = 8'hfd;
+              expect_commit = push_commit();
+            end else begin
+              if (node_address == CONTROL) refused = node_refusal == REFUSAL_EXPECTED;
+              else refused = !write_in_range(node_address, shadow_write_data);
+              expect_data = expect_data | {6'b0, refused, 1'b0};
+              refused_flag = refused;
+              if (!refused && node_address < CONTROL) shadow[node_address] = shadow_write_data;
+              if (!refused && node_address == CONTROL) void'(push_commit());
+            end
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void expect_read_value();
+    case (node_address)
+      STATUS: begin
+        expect_data = 8'h00;
+        expect_mask = 8'he0;
+      end
+      RING_STATUS: begin
+        expect_data = {6'b0, refused_flag, 1'b0};
+        expect_mask = 8'hfe;
+      end
+      CONTROL, RESERVED: expect_data = 8'h00;
+      ID: expect_data = 8'(BANKS);
+      default: expect_data = shadow[node_address];
+    endcase
+  endfunction
+
+  function automatic int push_commit();
+    sweep_config_t commit;
+
+    commit_serial++;
+    commit.rows = shadow[ROWS];
+    commit.steps = shadow[STEPS];
+    commit.stride = shadow[STRIDE];
+    commit.offset = shadow[OFFSET];
+    commit.round_trip = shadow[ROUND_TRIP];
+    commit.tiles = shadow[TILES];
+    for (int level = 0; level < 5; level++) commit.base[level] = shadow[BASE0+level];
+    commit.serial = 16'(commit_serial);
+    commit.uncertain = 1'b0;
+    commit_queue.push_back(commit);
+    last_commit_serial = commit_serial;
+    return commit_serial;
+  endfunction
+
+  // ring reset arrives
+  function automatic void apply_ring_reset();
+    ring_resets++;
+    for (int address = 0; address < 16; address++) shadow[address] = register_reset_value(address);
+    refused_flag = 1'b0;
+    foreach (commit_queue[i]) commit_queue[i].uncertain = 1'b1;
+    progress("ring reset");
+  endfunction
+
+  // ring master
+
+  function automatic ring_frame_t make_frame(input int hop, input logic [7:0] command, input logic [7:0] data, input int length);
+    ring_frame_t frame;
+
+    frame.hop = 8'(hop);
+    frame.command = command;
+    frame.data = data;
+    frame.response = 8'h00;
+    frame.length = 8'(length);
+    frame.gap = 8'd1;
+    frame.refusal = REFUSAL_NONE;
+    frame.after_reset = 1'b0;
+    frame.trap = 1'b0;
+    frame.id = 16'd0;
+    return frame;
+  endfunction
+
+  function automatic int ring_send(input ring_frame_t frame);
+    ring_frame_serial++;
+    frame.id = 16'(ring_frame_serial);
+    ring_queue.push_back(frame);
+    return ring_frame_serial;
+  endfunction
+
+  task automatic ring_wait(input int id);
+    int waited;
+
+    waited = 0;
+    while (!ring_frame_done.exists(id)) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > 400) fail($sformatf("ring frame %0d never came back", id));
+    end
+  endtask
+
+  task automatic ring_write(input int address, input logic [7:0] value, input logic [1:0] refusal, output logic [7:0] response);
+    ring_frame_t frame;
+    int id;
+
+    frame = make_frame(0, {1'b1, 3'b000, 4'(address)}, value, 4);
+    frame.refusal = refusal;
+    id = ring_send(frame);
+    ring_wait(id);
+    response = ring_result_response.exists(id) ? ring_result_response[id] : 8'h00;
+  endtask
+
+  task automatic ring_read(input int address, output logic [7:0] value);
+    int id;
+
+    id = ring_send(make_frame(0, {4'b0000, 4'(address)}, 8'h5a, 4));
+    ring_wait(id);
+    if (!ring_result_data.exists(id)) fail($sformatf("read of register %0d returned nothing", address));
+    value = ring_result_data[id];
+  endtask
+
+  task automatic write_register(input int address, input int value);
+    logic [7:0] response;
+
+    ring_write(address, 8'(value), REFUSAL_NONE, response);
+  endtask
+
+  // commit and require that the ring accepts it
+  task automatic commit(output int serial);
+    logic [7:0] response;
+
+    ring_write(CONTROL, 8'($urandom), REFUSAL_UNKNOWN, response);
+    if (response[1]) fail("commit refused with no commit in progress");
+    serial = last_commit_serial;
+  endtask
+
+  task automatic configure(input int rows, input int steps, input int stride, input int offset, input int round_trip, input int tiles);
+    int values [6];
+
+    values = '{rows, steps, stride, offset, round_trip, tiles};
+    for (int address = 0; address < 6; address++) begin
+      if (int'(shadow[address]) != values[address]) write_register(address, values[address]);
+    end
+  endtask
+
+  task automatic configure_bases(input int base0, input int base1, input int base2, input int base3, input int base4);
+    int values [5];
+
+    values = '{base0, base1, base2, base3, base4};
+    for (int level = 0; level < 5; level++) begin
+      if (int'(shadow[BASE0+level]) != values[level]) write_register(BASE0 + level, values[level]);
+    end
+  endtask
+
+  // DMA and status helpers
+
+  // ask the DMA for one packet, built into beats on the core side
+  function automatic void queue_packet(input int serial, input int beats, input int corner_percent, input bit corner_sequence);
+    packet_request_t request;
+
+    request.serial = 16'(serial);
+    request.beats = 8'(beats);
+    request.corner_percent = 8'(corner_percent);
+    request.corner_sequence = corner_sequence;
+    packet_requests.push_back(request);
+  endfunction
+
+  function automatic void queue_planes(input int serial, input int rows, input int planes);
+    for (int plane = 0; plane < planes; plane++) queue_packet(serial, rows, 5, 1'b0);
+  endfunction
+
+  task automatic start_sweep(output int serial);
+    commit(serial);
+    queue_planes(serial, int'(shadow[ROWS]), int'(shadow[TILES]));
+  endtask
+
+  task automatic wait_sweeps(input int count, input int limit);
+    int waited;
+
+    waited = 0;
+    while (sweeps_done < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("sweep %0d did not finish within %0d cycles", count, limit));
+    end
+  endtask
+
+  task automatic run_sweep(input int limit);
+    int serial;
+    int target;
+
+    target = sweeps_done + 1;
+    start_sweep(serial);
+    wait_sweeps(target, limit);
+    check_status(1'b0, "after the sweep");
+  endtask
+
+  task automatic wait_sweep_running(input int serial);
+    int waited;
+
+    waited = 0;
+    while (!(sweep_active && int'(sweep.serial) == serial)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 5000) fail($sformatf("sweep %0d did not start", serial));
+    end
+  endtask
+
+  task automatic wait_settled(input int limit);
+    int waited;
+
+    waited = 0;
+    while (sweep_active || commit_queue.size() > 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) fail("commits did not settle");
+    end
+  endtask
+
+  task automatic wait_cycles_until_bundles(input int count, input int limit);
+    int waited;
+
+    waited = 0;
+    while (bundles_seen < count || !sweep_active) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("bundle %0d did not appear", count));
+    end
+  endtask
+
+  // poll STATUS until it shows what the bench expects
+  task automatic check_status(input bit busy, input string where);
+    logic [7:0] value;
+    logic [4:0] expected;
+    logic [4:0] mask;
+
+    for (int attempt = 0; attempt < STATUS_POLLS; attempt++) begin
+      ring_read(STATUS, value);
+      expected = status_value;
+      expected[BUSY] = busy;
+      mask = status_known;
+      mask[BUSY] = 1'b1;
+      if (((value[4:0] ^ expected) & mask) == 5'b0) begin
+        progress($sformatf("STATUS %02h %s", value, where));
+        return;
+      end
+    end
+    fail($sformatf("STATUS reads %02h, expected %02h under mask %02h %s", value, expected, mask, where));
+  endtask
+
+  // poll RING_STATUS for COMMIT_BUSY
+  task automatic check_commit_busy(input bit busy, input int polls);
+    logic [7:0] value;
+
+    for (int attempt = 0; attempt < polls; attempt++) begin
+      ring_read(RING_STATUS, value);
+      if (value[0] == busy) return;
+    end
+    fail($sformatf("RING_STATUS reads %02h, COMMIT_BUSY should be %0d", value, busy));
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+  endtask
+
+  task automatic ring_reset_pulse(input int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+  endtask
+
+  // read every register in back-to-back frames and let the node model check them
+  task automatic read_all_registers();
+    int ids [16];
+    logic [7:0] value;
+
+    for (int address = 0; address < 16; address++) ids[address] = ring_send(make_frame(0, 8'(address), 8'h00, 4));
+    ring_wait(ids[15]);
+    value = ring_result_data[ids[RING_STATUS]];
+    progress($sformatf("ring: 16 registers read back to back, ID %0d, RING_STATUS %02h", ring_result_data[ids[ID]], value));
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int tap_latency;
+    int readability;
+    int distance_low;
+    int distance_high;
+    int serial;
+    longint cycles_4_to_12;
+    int tile_cycles;
+
+    // latencies from a sweep in which every bundle from level 2 on waits for a write-back
+    progress("workload: sweep of ROWS 1, STEPS 4, 4 tiles for the latencies");
+    configure(1, 4, 3, 0, 12, 4);
+    run_sweep(5000);
+    tap_latency = finished_distance_min - 3;
+    readability = finished_distance_max - tap_latency;
+    progress($sformatf("workload: write-back to bundle distance %0d to %0d cycles", finished_distance_min, finished_distance_max));
+    distance_low = finished_distance_min;
+    distance_high = finished_distance_max;
+
+    // sustained throughput
+    progress("workload: 16 tiles of ROWS 16, STEPS 4, ROUND_TRIP 12, reset skews");
+    configure(16, 4, int'(register_reset_value(STRIDE)), int'(register_reset_value(OFFSET)), 12, 16);
+    refill_mode = REFILL_BURST;
+    drain_mode = DRAIN_HIGH;
+    start_sweep(serial);
+    wait_sweeps(2, 20000);
+    if (!tile_first_cycle.exists(4) || !tile_first_cycle.exists(12)) fail("tiles 4 and 12 have no first bundle");
+    cycles_4_to_12 = tile_first_cycle[12] - tile_first_cycle[4];
+    tile_cycles = int'((cycles_4_to_12 + 7) / 8);
+    progress($sformatf("workload: tiles 4 to 12 took %0d cycles, %0.2f per tile", cycles_4_to_12, real'(cycles_4_to_12) / 8.0));
+    if (!failed) begin
+      $display("FIGURE tile_cycles %0d", tile_cycles);
+      $display("FIGURE tap_latency_cycles %0d", tap_latency);
+      $display("FIGURE writeback_latency_cycles %0d", readability);
+      $display("FIGURE tile_start_ns %0d", longint'($floor(tile_first_time[4])));
+      $display("FIGURE tile_end_ns %0d", longint'($ceil(tile_first_time[12])));
+    end
+    check_status(1'b0, "after the 16-tile sweep");
+    if (tile_cycles > 150) fail($sformatf("%0d cycles per tile, the bound is 150", tile_cycles));
+    if (tap_latency > 6) fail($sformatf("tap latency %0d cycles, the bound is 6", tap_latency));
+    if (readability > 4) fail($sformatf("write-back readability %0d cycles, the bound is 4", readability));
+    if (distance_low < 8 || distance_high > 9) begin
+      fail($sformatf("bundles from level 2 on appear %0d to %0d cycles after their write-backs, not 8 or 9", distance_low, distance_high));
+    end
+  endtask
+
+  task automatic test_refill();
+    int serial;
+
+    // random gaps, short and long packets
+    progress("refill: ROWS 8, random tvalid gaps, short and long packets");
+    configure(8, 2, 3, 0, 12, 6);
+    refill_mode = REFILL_RANDOM;
+    refill_duty = 55;
+    commit(serial);
+    queue_planes(serial, 8, 1);
+    queue_packet(serial, 3, 5, 1'b0);
+    while (frame_errors_seen < 1) @(negedge clk);
+    check_status(1'b1, "after a short packet");
+    queue_planes(serial, 8, 1);
+    queue_packet(serial, 11, 5, 1'b0);
+    queue_planes(serial, 8, 2);
+    queue_packet(serial, 1, 5, 1'b0);
+    queue_planes(serial, 8, 1);
+    queue_packet(serial, 16, 5, 1'b0);
+    queue_planes(serial, 8, 1);
+    wait_sweeps(1, 20000);
+    if (frame_errors_seen != 4) fail($sformatf("%0d framing errors seen, 4 sent", frame_errors_seen));
+    check_status(1'b0, "after four framing errors");
+
+    // bursts with long gaps between packets
+    progress("refill: ROWS 16, bursts with gaps of up to 150 cycles");
+    configure(16, 3, 3, 0, 12, 4);
+    refill_mode = REFILL_PACKET_GAPS;
+    refill_gap_max = 150;
+    run_sweep(20000);
+
+    // very sparse refill with a long packet first
+    progress("refill: ROWS 5, 30% tvalid, a packet of 10 beats first");
+    configure(5, 1, 3, 0, 12, 5);
+    refill_mode = REFILL_RANDOM;
+    refill_duty = 30;
+    commit(serial);
+    queue_packet(serial, 10, 5, 1'b0);
+    queue_planes(serial, 5, 2);
+    queue_packet(serial, 4, 5, 1'b0);
+    queue_planes(serial, 5, 3);
+    wait_sweeps(3, 20000);
+    check_status(1'b0, "after the sparse sweep");
+    refill_mode = REFILL_BURST;
+  endtask
+
+  task automatic test_drain();
+    int serial;
+    longint stall_start;
+    int held_cycles;
+
+    // ready high, toggling, a long stall and random, with a stride that starves one bank
+    progress("drain: ROWS 16, STEPS 4, 16 tiles, STRIDE 2");
+    configure(16, 4, 2, 0, 12, 16);
+    drain_mode = DRAIN_HIGH;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (drain_plane < 2) @(negedge clk);
+    progress("drain: drain_tready toggling every cycle");
+    drain_mode = DRAIN_TOGGLE;
+    while (!(drain_plane >= 4 && drain_row >= 5 && drain_tvalid)) @(negedge clk);
+    progress("drain: drain_tready low for 2000 cycles");
+    drain_mode = DRAIN_LOW;
+    stall_start = core_cycle;
+    held_cycles = 0;
+    repeat (2000) begin
+      @(negedge clk);
+      if (drain_waiting) held_cycles++;
+    end
+    if (held_cycles < 1900) fail($sformatf("drain beat held for only %0d of 2000 stalled cycles", held_cycles));
+    if (core_cycle - last_bundle_cycle < 1000) fail("tap bundles still issue 1000 cycles into a drain stall");
+    progress($sformatf("drain: last bundle %0d cycles into the stall", last_bundle_cycle - stall_start));
+    drain_mode = DRAIN_RANDOM;
+    while (drain_plane < 8) @(negedge clk);
+    drain_mode = DRAIN_HIGH;
+    wait_sweeps(1, 30000);
+    check_status(1'b0, "after the drain stall");
+
+    // short packets with random ready and a stall at a packet boundary
+    progress("drain: ROWS 3, STEPS 1, 8 tiles, random ready");
+    configure(3, 1, 3, 0, 12, 8);
+    drain_mode = DRAIN_RANDOM;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (drain_plane < 2) @(negedge clk);
+    drain_mode = DRAIN_LOW;
+    repeat (300) @(negedge clk);
+    drain_mode = DRAIN_RANDOM;
+    wait_sweeps(2, 20000);
+    drain_mode = DRAIN_HIGH;
+    check_status(1'b0, "after random ready");
+  endtask
+
+  task automatic test_core_reset();
+    int serial;
+
+    configure(16, 4, 3, 0, 12, 6);
+    first_cycle_writeback = 1'b1;
+
+    // in mid-refill
+    progress("core reset: 3 cycles in mid-refill");
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (planes_complete < 1 || taken_beats.size() < 6) @(negedge clk);
+    core_reset_pulse(3);
+    check_status(1'b0, "after a reset in mid-refill");
+    progress("core reset: new sweep, the rest of the cut packet arrives short");
+    run_sweep(20000);
+
+    // in mid-issue
+    progress("core reset: 12 cycles while bundles issue");
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    wait_cycles_until_bundles(40, 5000);
+    core_reset_pulse(12);
+    check_status(1'b0, "after a reset while bundles issue");
+    run_sweep(20000);
+
+    // in mid-drain
+    progress("core reset: 40 cycles in a drain packet");
+    drain_mode = DRAIN_RANDOM;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (drain_plane < 1 || drain_row < 3) @(negedge clk);
+    core_reset_pulse(40);
+    check_status(1'b0, "after a reset in a drain packet");
+    drain_mode = DRAIN_HIGH;
+    run_sweep(20000);
+
+    // with a commit waiting behind a sweep that a drain stall holds
+    progress("core reset: 12 cycles with a commit pending");
+    drain_mode = DRAIN_LOW;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    configure(4, 3, 5, 2, 10, 3);
+    commit(serial);
+    queue_planes(serial, 4, 3);
+    if (!sweep_active) fail("the first sweep ended while drain_tready was low");
+    core_reset_pulse(12);
+    drain_mode = DRAIN_HIGH;
+    wait_settled(20000);
+    if (sweeps_done == 0 || int'(sweep.serial) != serial) fail("the pending commit did not run after the reset");
+    check_status(1'b0, "after the pending commit ran");
+    first_cycle_writeback = 1'b0;
+  endtask
+
+  // core reset at each phase of the commit handshake
+  task automatic test_core_handshake();
+    int offsets [12] = '{-30, -6, 0, 3, 8, 12, 16, 20, 26, 40, 90, 160};
+    int lengths [3] = '{3, 12, 40};
+    int frame_id;
+    int started;
+    int dropped;
+    string outcome;
+    logic [7:0] response;
+
+    configure(2, 2, 3, 0, 8, 2);
+    for (int l = 0; l < 3; l++) begin
+      for (int o = 0; o < 12; o++) begin
+        first_cycle_writeback = o % 2 == 1;
+        started = sweeps_started;
+        dropped = commits_dropped;
+        frame_id = ring_frame_serial + 1;
+        fork
+          ring_write(CONTROL, 8'h01, REFUSAL_UNKNOWN, response);
+          begin
+            while (!(ring_sending && int'(ring_current.id) == frame_id)) @(negedge clk);
+            repeat (37 + offsets[o]) @(negedge clk);
+            core_reset_pulse(lengths[l]);
+          end
+        join
+        if (response[1]) fail("commit refused with no commit in progress");
+        queue_planes(last_commit_serial, 2, 2);
+        wait_settled(20000);
+        if (commits_dropped > dropped) outcome = "commit taken before the reset, sweep stopped";
+        else if (sweeps_started_at_reset > started) outcome = "sweep started before the reset";
+        else outcome = "sweep started after the reset";
+        progress($sformatf("core handshake: reset of %0d cycles at %0d cycles from the commit: %s", lengths[l], offsets[o], outcome));
+        check_status(1'b0, "after the reset");
+        check_commit_busy(1'b0, 5);
+      end
+    end
+    first_cycle_writeback = 1'b0;
+  endtask
+
+  task automatic test_ring_reset();
+    int serial;
+    int id;
+    int lengths [3] = '{2, 3, 5};
+    int frame_id;
+    logic [7:0] response;
+    logic [7:0] value;
+    ring_frame_t frame;
+
+    // in mid-traffic, with a drain stall that keeps the sweep running
+    progress("ring reset: 3 cycles while a sweep runs");
+    configure(16, 4, 3, 0, 12, 8);
+    drain_mode = DRAIN_LOW;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    wait_cycles_until_bundles(30, 5000);
+    ring_reset_pulse(3);
+
+    // in mid-frame, the tail continues past the reset
+    progress("ring reset: in the first bytes of a 14-byte write frame");
+    wait_cycles_until_bundles(90, 5000);
+    frame = make_frame(0, {1'b1, 3'b000, 4'(ROWS)}, 8'd5, 14);
+    frame.trap = 1'b1;
+    id = ring_send(frame);
+    while (!ring_sending) @(negedge ring_clk);
+    ring_reset_pulse(2);
+    ring_wait(id);
+    ring_read(ROWS, value);
+    progress($sformatf("ring reset: ROWS reads %0d after the cut frame", value));
+
+    // a frame in the first cycle after the reset
+    progress("ring reset: frame in the first cycle after the reset");
+    wait_cycles_until_bundles(150, 5000);
+    frame = make_frame(0, {1'b1, 3'b000, 4'(STEPS)}, 8'd2, 4);
+    frame.after_reset = 1'b1;
+    id = ring_send(frame);
+    ring_reset_pulse(4);
+    ring_wait(id);
+    read_all_registers();
+    write_register(ROWS, 7);
+    read_all_registers();
+    if (!sweep_active) fail("the sweep ended while drain_tready was low");
+    drain_mode = DRAIN_HIGH;
+    wait_sweeps(1, 20000);
+    check_status(1'b0, "after the sweep with ring resets");
+
+    // at each phase of the commit handshake
+    for (int d = 0; d < 10; d++) begin
+      configure(3, 2, 5, 1, 9, 2);
+      frame_id = ring_frame_serial + 1;
+      fork
+        ring_write(CONTROL, 8'h01, REFUSAL_UNKNOWN, response);
+        begin
+          while (byte3_frame_id != frame_id) @(negedge ring_clk);
+          repeat (d) @(negedge ring_clk);
+          ring_reset_pulse(lengths[d % 3]);
+        end
+      join
+      if (response[1]) fail("commit refused with no commit in progress");
+      serial = last_commit_serial;
+      queue_planes(serial, 3, 2);
+      wait_settled(20000);
+      progress($sformatf("ring handshake: reset %0d ring cycles after the commit, %0d commits dropped so far", d, commits_dropped));
+      check_status(1'b0, "after the ring reset");
+      check_commit_busy(1'b0, 5);
+    end
+  endtask
+
+  task automatic test_registers();
+    int values [11][6];
+    int serial;
+    int id;
+    logic [7:0] response;
+    logic [7:0] value;
+    ring_frame_t frame;
+
+    // reset values
+    progress("registers: reset values");
+    read_all_registers();
+    check_status(1'b0, "after power-up");
+
+    // good and out-of-range writes, each followed by a read
+    progress("registers: writes in and out of range");
+    values[ROWS] = '{1, 16, 0, 17, 255, 9};
+    values[STEPS] = '{1, 4, 0, 5, 200, 3};
+    values[STRIDE] = '{0, 7, 8, 15, 255, 5};
+    values[OFFSET] = '{0, 7, 8, 9, 128, 2};
+    values[ROUND_TRIP] = '{4, 24, 3, 25, 0, 17};
+    values[TILES] = '{1, 255, 0, 0, 0, 3};
+    for (int level = 0; level < 5; level++) values[BASE0+level] = '{0, 224, 225, 255, 240, 32 * level + 16};
+    for (int address = 0; address <= 10; address++) begin
+      for (int i = 0; i < 6; i++) begin
+        write_register(address, values[address][i]);
+        ring_read(address, value);
+        ring_read(RING_STATUS, value);
+      end
+    end
+    for (int address = STATUS; address <= RESERVED; address++) begin
+      ring_write(address, 8'h11, REFUSAL_NONE, response);
+      if (!response[1]) fail($sformatf("write to read-only register %0d was not refused", address));
+    end
+    read_all_registers();
+
+    // frames for other nodes, long and short frames
+    progress("registers: frames for other nodes, long and short frames");
+    id = ring_send(make_frame(1, {1'b1, 3'b000, 4'(ROWS)}, 8'd2, 4));
+    id = ring_send(make_frame(2, 8'(STEPS), 8'h77, 4));
+    frame = make_frame(255, {1'b1, 3'b000, 4'(TILES)}, 8'd9, 7);
+    frame.response = 8'h01;
+    id = ring_send(frame);
+    id = ring_send(make_frame(9, 8'(ID), 8'h00, 5));
+    id = ring_send(make_frame(0, 8'(STEPS), 8'h00, 9));
+    id = ring_send(make_frame(0, {1'b1, 3'b000, 4'(ROWS)}, 8'd4, 3));
+    id = ring_send(make_frame(0, {1'b1, 3'b000, 4'(STEPS)}, 8'd1, 2));
+    id = ring_send(make_frame(0, {1'b1, 3'b000, 4'(STEPS)}, 8'd1, 1));
+    id = ring_send(make_frame(0, 8'(ROWS), 8'h00, 3));
+    ring_wait(id);
+    read_all_registers();
+
+    // writes while a sweep runs, and a second commit while one waits
+    progress("registers: writes while a sweep runs");
+    configure(16, 4, 3, 0, 12, 6);
+    configure_bases(0, 32, 64, 96, 128);
+    drain_mode = DRAIN_LOW;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    configure(5, 2, 6, 3, 7, 3);
+    configure_bases(160, 96, 224, 0, 64);
+    check_status(1'b1, "while the sweep runs");
+    commit(serial);
+    queue_planes(serial, 5, 3);
+    if (!sweep_active) fail("the first sweep ended while drain_tready was low");
+    check_commit_busy(1'b1, 1);
+    progress("registers: second commit while one waits");
+    ring_write(CONTROL, 8'h00, REFUSAL_EXPECTED, response);
+    ring_read(RING_STATUS, value);
+    write_register(ROWS, 6);
+    ring_read(RING_STATUS, value);
+    drain_mode = DRAIN_HIGH;
+    wait_settled(30000);
+    check_status(1'b0, "after both sweeps");
+    check_commit_busy(1'b0, 5);
+  endtask
+
+  task automatic test_wrap();
+    int settings [8][6] = '{
+      '{0, 0, 4, 4, 3, 12},
+      '{1, 1, 5, 3, 3, 4},
+      '{2, 5, 6, 2, 3, 24},
+      '{3, 0, 16, 4, 2, 12},
+      '{5, 3, 7, 4, 2, 16},
+      '{7, 7, 4, 1, 4, 8},
+      '{4, 2, 3, 4, 3, 20},
+      '{6, 1, 8, 3, 2, 6}
+    };
+    int missing;
+
+    for (int s = 0; s < 8; s++) begin
+      progress($sformatf("wrap: STRIDE %0d, OFFSET %0d", settings[s][0], settings[s][1]));
+      configure(settings[s][2], settings[s][3], settings[s][0], settings[s][1], settings[s][5], settings[s][4]);
+      if (s == 2) configure_bases(224, 192, 160, 128, 96);
+      if (s == 5) configure_bases(64, 0, 224, 32, 160);
+      run_sweep(20000);
+    end
+    missing = 0;
+    for (int bank = 0; bank < BANKS; bank++) if (!start_bank_seen[bank]) missing++;
+    if (missing > 0) fail($sformatf("%0d start banks never occurred", missing));
+    progress("wrap: bundles started on every bank");
+  endtask
+
+  task automatic test_formats();
+    logic [31:0] singles [8] = '{32'h3f801000, 32'h3f803000, 32'h477ff000, 32'h477fefff, 32'h33000000, 32'h33000001, 32'h387fe000, 32'hff800001};
+    logic [15:0] halves [8] = '{16'h3c00, 16'h3c02, 16'h7c00, 16'h7bff, 16'h0000, 16'h0001, 16'h0400, 16'h7e00};
+    logic [15:0] narrow [4] = '{16'h0001, 16'h03ff, 16'hfc00, 16'h7c01};
+    logic [31:0] wide [4] = '{32'h33800000, 32'h387fc000, 32'hff800000, 32'h7f802000};
+    int serial;
+
+    // the bench's own conversions first
+    for (int i = 0; i < 8; i++) begin
+      if (round_single(singles[i]) != halves[i]) fail($sformatf("bench rounding of %h gives %h", singles[i], round_single(singles[i])));
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (widen_half(narrow[i]) != wide[i]) fail($sformatf("bench widening of %h gives %h", narrow[i], widen_half(narrow[i])));
+    end
+
+    // every corner through refill to taps and through write-back to drain
+    progress("formats: binary16 corners to taps, FP32 corners to drain");
+    configure(16, 1, 3, 0, 12, 3);
+    writeback_corner_sequence = 1'b1;
+    commit(serial);
+    for (int plane = 0; plane < 3; plane++) queue_packet(serial, 16, 0, 1'b1);
+    wait_sweeps(1, 20000);
+    check_status(1'b0, "after the corner sweep");
+    writeback_corner_sequence = 1'b0;
+
+    // mixed values over two steps
+    progress("formats: mixed values, STEPS 2");
+    writeback_corner_percent = 60;
+    configure(8, 2, 3, 0, 12, 4);
+    commit(serial);
+    for (int plane = 0; plane < 4; plane++) queue_packet(serial, 8, 50, 1'b0);
+    wait_sweeps(2, 20000);
+    check_status(1'b0, "after the mixed sweep");
+    writeback_corner_percent = 10;
+  endtask
+
+  task automatic test_random_start();
+    progress("random start: registers and a short sweep after both resets");
+    read_all_registers();
+    check_status(1'b0, "after power-up");
+    configure(4, 2, 3, 0, 12, 3);
+    run_sweep(10000);
+  endtask
+
+  task automatic test_writeback_error();
+    int serial;
+
+    // a write-back before the first bundle
+    progress("write-back error: write-back with no bundle waiting");
+    configure(4, 2, 3, 0, 12, 3);
+    commit(serial);
+    while (!sweep_active) @(negedge clk);
+    stray_writeback_request = 1'b1;
+    while (stray_writeback_request) @(negedge clk);
+    check_status(1'b1, "after a stray write-back");
+    queue_planes(serial, 4, 3);
+    wait_sweeps(1, 10000);
+    check_status(1'b0, "after the sweep");
+
+    // a write-back one cycle off its slot
+    progress("write-back error: write-back one cycle late");
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    wait_cycles_until_bundles(10, 5000);
+    offslot_request = 1'b1;
+    wait_sweeps(2, 10000);
+    if (offslot_request) fail("no write-back could be moved off its slot");
+    check_status(1'b0, "after the late write-back");
+
+    // a write-back while a drain stall holds bundle issue
+    progress("write-back error: write-back during a drain stall");
+    configure(16, 4, 3, 0, 12, 6);
+    drain_mode = DRAIN_LOW;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (!(sweep_active && drain_waiting && core_cycle - last_bundle_cycle > 100 && lane_queue.size() == 0)) @(negedge clk);
+    stray_writeback_request = 1'b1;
+    while (stray_writeback_request) @(negedge clk);
+    check_status(1'b1, "after a write-back during the stall");
+    drain_mode = DRAIN_HIGH;
+    wait_sweeps(3, 20000);
+    check_status(1'b0, "after the stalled sweep");
+
+    // a clean sweep clears the bit
+    progress("write-back error: clean sweep");
+    configure(4, 2, 3, 0, 12, 2);
+    run_sweep(10000);
+  endtask
+
+  // run
+
+  function automatic void initialize();
+    bench_ready = 1'b0;
+    judging = 1'b0;
+    ring_judging = 1'b0;
+    failed = 1'b0;
+    core_cycle = 0;
+    ring_cycle = 0;
+    core_sync_first = 1'b0;
+    core_sync_second = 1'b0;
+    core_reset_previous = 1'b0;
+    ring_sync_first = 1'b0;
+    ring_sync_second = 1'b0;
+    ring_reset_previous = 1'b0;
+    core_resets = 0;
+    ring_resets = 0;
+    sweeps_started_at_reset = 0;
+
+    // ports
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    scan_enable = 1'b0;
+    scan_in = 16'h0000;
+    refill_tdata = '0;
+    refill_tvalid = 1'b0;
+    refill_tlast = 1'b0;
+    drain_tready = 1'b0;
+    writeback_data = '0;
+    writeback_valid = 1'b0;
+    ring_in_data = 8'h00;
+    ring_in_frame = 1'b0;
+
+    // sweeps and scoreboard
+    commit_queue.delete();
+    sweep = '0;
+    sweep_active = 1'b0;
+    commit_serial = 0;
+    sweeps_started = 0;
+    sweeps_done = 0;
+    commits_dropped = 0;
+    idle_cycles = 0;
+    window_word.delete();
+    bundle_cycle.delete();
+    tile_first_cycle.delete();
+    tile_first_time.delete();
+    bundles_seen = 0;
+    planes_complete = 0;
+    distance_min = 1 << 30;
+    distance_max = -(1 << 30);
+    finished_distance_min = 0;
+    finished_distance_max = 0;
+    last_bundle_cycle = 0;
+    for (int bank = 0; bank < BANKS; bank++) start_bank_seen[bank] = 1'b0;
+
+    // lanes
+    lane_queue.delete();
+    outstanding = 0;
+    snapshot_round_trip = 12;
+    for (int i = 0; i < 64; i++) tap_cycle_history[i] = -1;
+    writeback_corner_percent = 10;
+    writeback_corner_sequence = 1'b0;
+    single_corner_index = 0;
+    stray_writeback_request = 1'b0;
+    offslot_request = 1'b0;
+    first_cycle_writeback = 1'b0;
+    last_error_writeback_cycle = -1000;
+    writebacks_sent = 0;
+
+    // refill and drain
+    refill_queue.delete();
+    packet_requests.delete();
+    refill_offering = 1'b0;
+    refill_packet_open = 1'b0;
+    refill_mode = REFILL_BURST;
+    refill_duty = 100;
+    refill_gap_max = 0;
+    refill_gap_left = 0;
+    half_corner_index = 0;
+    taken_beats.delete();
+    plane_deadline_tile.delete();
+    plane_deadline_cycle.delete();
+    frame_errors_seen = 0;
+    refill_beats_taken = 0;
+    drain_mode = DRAIN_HIGH;
+    drain_plane = 0;
+    drain_row = 0;
+    drain_offered = 1'b0;
+    drain_waiting = 1'b0;
+    drain_held_data = '0;
+    drain_held_last = 1'b0;
+    drain_beats_taken = 0;
+    status_value = 5'b00010;
+    status_known = 5'b10111;
+
+    // ring
+    ring_queue.delete();
+    ring_current = '0;
+    ring_sending = 1'b0;
+    ring_byte_index = 0;
+    ring_gap_left = 0;
+    ring_frame_serial = 0;
+    drive_frame_id = -1;
+    drive_index = 0;
+    drive_last = 1'b0;
+    drive_refusal = REFUSAL_NONE;
+    previous_in_frame = 1'b0;
+    ring_result_data.delete();
+    ring_result_response.delete();
+    ring_result_dropped.delete();
+    ring_frame_done.delete();
+    for (int address = 0; address < 16; address++) shadow[address] = register_reset_value(address);
+    shadow_write_data = 8'h00;
+    refused_flag = 1'b0;
+    node_armed = 1'b0;
+    node_index = -1;
+    node_served = 1'b0;
+    node_write = 1'b0;
+    node_address = 0;
+    node_refusal = REFUSAL_NONE;
+    last_commit_serial = 0;
+    byte3_frame_id = -1;
+    expect_set = 1'b0;
+    expect_frame = 1'b0;
+    expect_lenient = 1'b0;
+    expect_ambiguous = 1'b0;
+    expect_data = 8'h00;
+    expect_mask = 8'h00;
+    expect_frame_id = -1;
+    expect_index = 0;
+    expect_frame_end = 1'b0;
+    expect_commit = -1;
+  endfunction
+
+  function automatic void read_plusargs();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.943;
+    if (!$value$plusargs("ring_period_ns=%f", ring_period_ns)) ring_period_ns = 10.0;
+    if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns)) ring_phase_ns = 3.719;
+    watchdog_ns = 150000.0;
+  endfunction
+
+  task automatic run_core_clock();
+    real high_ns;
+    real low_ns;
+
+    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    low_ns = core_period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    real high_ns;
+    real low_ns;
+
+    high_ns = $floor(ring_period_ns * 500.0) / 1000.0;
+    low_ns = ring_period_ns - high_ns;
+    #(ring_phase_ns);
+    forever begin
+      ring_clk = 1'b1;
+      #(high_ns) ring_clk = 1'b0;
+      #(low_ns);
+    end
+  endtask
+
+  task automatic watchdog();
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+  endtask
+
+  // Both resets are held from time 0, and nothing is judged until they have acted.
+  task automatic power_up();
+    fork
+      begin
+        repeat (4) @(negedge clk);
+        judging = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge ring_clk);
+        ring_judging = 1'b1;
+      end
+    join
+    repeat (2) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+    progress($sformatf("test %s: both resets released, core period %0.3f ns, ring period %0.3f ns", test_name, core_period_ns, ring_period_ns));
+  endtask
+
+  task automatic finish_run();
+    repeat (20) @(negedge clk);
+    if (sweep_active || commit_queue.size() > 0) fail("a sweep or commit is still outstanding at the end");
+    if (ring_sending || ring_queue.size() > 0) fail("ring frames are still outstanding at the end");
+    progress($sformatf("%0d sweeps, %0d refill beats, %0d write-backs, %0d drain beats, %0d core and %0d ring resets, %0d commits dropped",
+                       sweeps_done, refill_beats_taken, writebacks_sent, drain_beats_taken, core_resets - 1, ring_resets - 1, commits_dropped));
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    initialize();
+    read_plusargs();
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    bench_ready = 1'b1;
+    fork
+      run_core_clock();
+      run_ring_clock();
+      watchdog();
+    join_none
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "refill": test_refill();
+      "drain": test_drain();
+      "core_reset": test_core_reset();
+      "core_handshake": test_core_handshake();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      "wrap": test_wrap();
+      "formats": test_formats();
+      "random_start": test_random_start();
+      "writeback_error": test_writeback_error();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
