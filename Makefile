@@ -17,3 +17,5 @@ bench:
 # Add mutants to the bench runs
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+include flow/flow.mk

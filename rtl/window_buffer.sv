@@ -3,7 +3,7 @@
 module window_buffer
   import window_buffer_pkg::*;
 #(
-  parameter int BANKS = 8
+  parameter int BANKS = 10
 ) (
   input  logic clk,
   input  logic rst_n,

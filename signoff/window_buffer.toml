@@ -27,3 +27,51 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after floorplan and are stitched into 16 chains by location after placement"
+
+# Scan ports are the project's own, so their budgets are too: the ring chain
+# follows the ring ports and the core chains the DMA ports. Shift mode keeps
+# the functional budgets of the other ports.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional ports keep their budgets while shifting
+[[timing.port]]
+name = ["tap_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["writeback_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["refill_*", "drain_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 4.5]

@@ -2,7 +2,7 @@
 
 package window_buffer_tb_pkg;
 
-  localparam int BANKS = 8;
+  localparam int BANKS = 10;
 
   // configuration of one sweep, as committed
   typedef struct packed {
@@ -83,8 +83,8 @@ package window_buffer_tb_pkg;
     case (address)
       ROWS: return 8'd16;
       STEPS: return 8'd4;
-      STRIDE: return 8'd4;
-      OFFSET: return 8'd2;
+      STRIDE: return (BANKS == 10) ? 8'd2 : 8'd4;
+      OFFSET: return (BANKS == 10) ? 8'd5 : 8'd2;
       ROUND_TRIP: return 8'd12;
       TILES: return 8'd1;
       6, 7, 8, 9, 10: return 8'(32 * (address - BASE0));

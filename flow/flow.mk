@@ -1,0 +1,87 @@
+# Window buffer flow
+
+# Design
+PYTHON ?= python3
+FLOW_TOP ?= window_buffer
+FLOW_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BANKS ?= 10
+FLOW_OUT ?= build/flow
+
+# Synthesis
+FLOW_PERIOD_PS ?= 943
+
+# Floorplan
+FLOW_UTILIZATION ?= 0.46
+
+# Placement
+FLOW_PLACE_DENSITY ?= 0.60
+
+export FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY
+
+OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
+YOSYS ?= yosys
+TIMED = /usr/bin/time -f '%e s, %M kB' -o $(FLOW_OUT)/$(1).time
+PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_OUT))/xdg openroad -no_init -no_splash -gui -exit flow/picture.tcl
+
+.PHONY: synth floorplan global_place place picture ir check_floorplan FORCE
+
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+global_place: $(FLOW_OUT)/3_1_place_gp.odb
+place: $(FLOW_OUT)/3_place.odb
+picture: $(FLOW_OUT)/place.png
+
+# A stage reruns when the hash of its inputs and settings changes, never for a newer date alone.
+# Each .inputs file is rewritten only when its content differs.
+define record_inputs
+	@mkdir -p $(FLOW_OUT)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Synthesis
+$(FLOW_OUT)/synth.inputs: FORCE
+	$(call record_inputs,$(FLOW_RTL) flow/synth.tcl flow/setup.tcl,$(FLOW_TOP) $(BANKS) $(FLOW_PERIOD_PS))
+
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.inputs
+	$(call TIMED,synth) $(YOSYS) -q -l $(FLOW_OUT)/synth.log -c flow/synth.tcl
+	@grep -E 'cells$$|Chip area' $(FLOW_OUT)/synth_stat.txt
+
+# Floorplan, pins, taps and power grid
+$(FLOW_OUT)/floorplan.inputs: $(FLOW_OUT)/1_synth.v FORCE
+	$(call record_inputs,$< flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,$(FLOW_UTILIZATION))
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.inputs
+	$(call TIMED,floorplan) $(OPENROAD) -log $(FLOW_OUT)/floorplan.log flow/floorplan.tcl > /dev/null
+
+# Global placement and scan chains
+$(FLOW_OUT)/global_place.inputs: $(FLOW_OUT)/2_floorplan.odb FORCE
+	$(call record_inputs,$< flow/global_place.tcl flow/scan.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,$(FLOW_PLACE_DENSITY))
+
+$(FLOW_OUT)/3_1_place_gp.odb: $(FLOW_OUT)/global_place.inputs
+	$(call TIMED,global_place) $(OPENROAD) -log $(FLOW_OUT)/global_place.log flow/global_place.tcl > /dev/null
+	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
+	FLOW_PICTURE_DB=$@ FLOW_PICTURE=$(FLOW_OUT)/global_place.png FLOW_CONGESTION_PICTURE=$(FLOW_OUT)/global_place_rudy.png \
+	  $(PICTURE) > $(FLOW_OUT)/global_place_picture.log 2>&1
+
+# Repair and detailed placement
+$(FLOW_OUT)/place.inputs: $(FLOW_OUT)/3_1_place_gp.odb FORCE
+	$(call record_inputs,$< flow/place.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+
+$(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.inputs
+	$(call TIMED,place) $(OPENROAD) -log $(FLOW_OUT)/place.log flow/place.tcl > /dev/null
+
+$(FLOW_OUT)/place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl
+	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ $(PICTURE) > $(FLOW_OUT)/place_picture.log 2>&1
+
+# Static IR drop estimate with default activity
+ir: $(FLOW_OUT)/3_place.odb
+	$(OPENROAD) -log $(FLOW_OUT)/ir.log flow/ir.tcl > /dev/null
+	@grep -E '^(Net|Percentage drop)' $(FLOW_OUT)/ir.log
+
+# Floorplan and scan targets on the placed design
+check_floorplan: $(FLOW_OUT)/3_place.odb
+	openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+FORCE:
