@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/window_buffer.toml
 PYTHON ?= python3
 
-.PHONY: model bench function
+.PHONY: model bench function ci check-flow check-flow-selftest early
 
 # Run the reference model checks and the stride table
 model:
@@ -17,5 +17,38 @@ bench:
 # Add mutants to the bench runs
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Hold the placed database to the flow's rules
+check-flow: $(FLOW_OUT)/3_place.odb
+	CHECK_DB=$(FLOW_OUT)/3_place.odb CHECK_SDC=constraints/window_buffer_flow.sdc \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/check_flow.tcl
+
+# Show the flow checks failing on a damaged copy and on an unmatched constraint
+check-flow-selftest: $(FLOW_OUT)/3_place.odb
+	mkdir -p build/selftest
+	CHECK_SOURCE_DB=$(FLOW_OUT)/3_place.odb CHECK_DB=build/selftest/damaged.odb \
+	  openroad -no_init -no_splash -exit tests/cases/break_placed_db.tcl > build/selftest/damage.log 2>&1
+	cp constraints/window_buffer_flow.sdc build/selftest/unmatched.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> build/selftest/unmatched.sdc
+	! CHECK_DB=build/selftest/damaged.odb CHECK_SDC=build/selftest/unmatched.sdc \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/check_flow.tcl > build/selftest/check_flow.log 2>&1
+	grep -q 'FAIL  macros_legal' build/selftest/check_flow.log
+	grep -q 'FAIL  supply_pins' build/selftest/check_flow.log
+	grep -q 'FAIL  sdc_matches' build/selftest/check_flow.log
+	@echo "check-flow-selftest: the damaged copy failed as it should"
+
+# Hold the placed design's constraints and taps to the limits
+early: $(FLOW_OUT)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb --out build/signoff/early
+
+# Continuous integration: function, then the flow through placement
+ci:
+	$(PYTHON) model/window_buffer_model.py check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	$(MAKE) place
+	$(MAKE) check-flow
+	$(MAKE) check-flow-selftest
+	$(MAKE) check_floorplan
+	$(MAKE) early
 
 include flow/flow.mk

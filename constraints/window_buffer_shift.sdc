@@ -76,3 +76,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 943 -from [get_ports {rst_n ring_rst_n}]
 # A reset pin has no clock to hold against, and its synchronizer resolves what arrives.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# Give each reset pin the clock of its synchronizer, so that the first stage
+# counts as a constrained endpoint. The bound above still governs the path.
+set_input_delay 0 {*}$core_clock [get_ports rst_n]
+set_input_delay 0 {*}$ring_clock [get_ports ring_rst_n]
