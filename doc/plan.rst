@@ -264,3 +264,93 @@ Pipeline
 Refill beats are taken into a skid register at the north edge, widened in one
 cycle and written to a four-beat refill buffer. The head beat of the buffer is
 copied into each wing, where its words wait for their banks.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``window_buffer``
+     - Top level. Holds the south input and transport registers of the write-backs and ties ``scan_out`` low until the flow stitches the chains.
+   * - ``tile_sequencer``
+     - Takes a commit into its snapshot, walks the sweep, applies the issue rules, pairs write-backs with bundles in order, checks their slots against ``ROUND_TRIP`` and keeps the status bits.
+   * - ``address_generator``
+     - One copy each for bundles, write-backs, refill and drain. Steps through its stream with wrapping counters and gives the first bank and the SRAM row of every bank.
+   * - ``bank_arbiter``
+     - Three copies, one in each wing and one beside the sequencer, fed with the same registered requests. An assertion checks that they agree.
+   * - ``bank_wing``
+     - Half the banks (even banks west, odd east), each with its command register and read data register, the write select, the two slot selects for bundles and the drain select.
+   * - ``tap_assembly``
+     - Interleaves the four slots into lane order by the parity of the first bank, into the tap register at the south edge.
+   * - ``refill_path``
+     - Skid register, widening, four-beat buffer, plane framing and the refill ready.
+   * - ``drain_path``
+     - Beat places reserved in order, two narrowing stages, the two-beat output stage.
+   * - ``ring_node``, ``config_registers``
+     - Ring frames, the registers, the commit transfer register and the ring copy of the status.
+   * - ``core_handshake``
+     - Core side of both handshakes, with the hold-off after a core reset.
+   * - ``sram_bank``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+     - Wrappers. Every macro and kit cell is instantiated only inside one of them.
+
+Sizing
+------
+
+The bank count moves the size most. The first synthesis (``make synth``,
+943 ps, slow corner) gave 40,261 cells with 8 banks and 45,558 with 10, both
+counts including the SRAMs. Ten banks come nearer the planned 48,000 cells,
+so ``BANKS`` is 10. The reference model restates the tile bound for 10 banks:
+128 cycles at the reset round trip and at most 131 over the allowed range,
+against 150. The floorplan below is drawn for 10 banks.
+
+Clocks, resets and crossings
+----------------------------
+
+The core clock ``clk`` enters on the west edge and is buffered to a root near
+the centre of the block, from which the tree reaches every register. The SRAM
+clock pins are taken off the tree while it is built and are then hung on the
+register tree, so that each SRAM is clocked with its own registers. The ring
+clock ``ring_clk`` has a small tree of its own at the west edge, beside the
+ring node.
+
+Every datapath register group with an enable has its own ``clock_gate``,
+whose test enable is ``scan_enable``: the bank command and read data
+registers, the wing and tap registers, the write-back registers, the refill
+buffer and the drain places and output stage. Control state is never gated.
+``scan_enable`` also holds every SRAM's chip enable low.
+
+Each reset pin drives only its ``reset_synchronizer``, two flops without a
+reset of their own, and the logic behind it sees a synchronous reset. A clock
+must therefore run while its reset is asserted.
+
+Two four-phase handshakes cross between the clocks, the commit from the ring
+to the core and the status from the core to the ring. Request and acknowledge
+levels pass through two-flop synchronizers. The transfer registers that they
+qualify have no reset and change only while the other side cannot sample
+them. Every crossing has ``set_max_delay -ignore_clock_latency`` of 943 ps
+with ``set_false_path -hold``, and there are no clock groups.
+
+Timing budget
+-------------
+
+Every data port meets a register next to its pin. After the external delay
+and 28 ps of setup uncertainty, a north port has 943 - 470 - 28 = 445 ps for
+its own path and a south port 943 - 380 - 28 = 535 ps, less the 5% derate.
+``drain_tready`` is the hardest of the north inputs, since it drives the
+clock gates of the two output beats directly. The
+grant cycle is the tightest inside the block: registered requests, one
+arbiter copy and a 5:1 select into a command register, all in one wing. The
+SRAM read takes 218 ps at the typical corner, or 240 ps with the 10% derate,
+so the read data register sits beside the SRAM pins. The long wires from the
+wings to the south edge have cycles of their own (G+4 for bundles, W+1 for
+write-backs).
+
+LVT is the default flavour. Setup repair may use SLVT on critical paths, and
+SLVT must stay within 28% of the cells. Scan flops (SDFH, which has only
+QN), clock gates, 5% OCV and the uncertainties are in every timing figure from
+the first placement. The flow's own constraints leave ``scan_enable`` free,
+so that shift paths through gated registers get hold repair. Only sign-off's
+shift mode holds it at 1.
