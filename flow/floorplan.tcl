@@ -83,6 +83,10 @@ set lower_y [lindex $core_y 0]
 set upper_y [expr {[lindex $core_y 1] - $sram_height}]
 set west_columns [list [lindex $core_x 0] [expr {[lindex $core_x 0] + $sram_width + $channel}]]
 set east_columns [list [expr {[lindex $core_x 1] - $sram_width}] [expr {[lindex $core_x 1] - 2 * $sram_width - $channel}]]
+
+# Stand banks 8 and 9 back to back at the north edge, 2.16 um apart, around the core's center line
+set center [expr {[lindex $core_x 0] + $width / 2}]
+set north_pair [list [expr {$center - 1.08 - $sram_width}] [expr {$center + 1.08}]]
 foreach wing {west east} {
   set wing_srams [lsort -integer -index 0 [dict get $wings $wing]]
   if {[llength $wing_srams] ni {4 5}} {
@@ -97,17 +101,17 @@ foreach wing {west east} {
     place_sram $inst $x $y $orient
   }
 
-  # With ten banks, banks 8 and 9 stand back to back at the north edge, each with its pins towards its own wing.
+  # With ten banks, bank 8 faces the west wing (R0, pins west) and bank 9 the east wing (MY, pins east).
   if {[llength $wing_srams] == 5} {
-    set center [expr {[lindex $core_x 0] + $width / 2}]
     set inst [lindex $wing_srams 4 1]
     if {$wing eq "west"} {
-      place_sram $inst [expr {$center - $sram_width - 1.08}] $upper_y R0
+      place_sram $inst [lindex $north_pair 0] $upper_y R0
     } else {
-      place_sram $inst [expr {$center + 1.08}] $upper_y MY
+      place_sram $inst [lindex $north_pair 1] $upper_y MY
     }
   }
 }
+set ten_banks [expr {[llength [dict get $wings west]] == 5}]
 
 # Monitor keep-out, 20 x 20 um, one third of the width from the west edge at mid-height
 set keepout_x [expr {[lindex $core_x 0] + $width / 3 - 10}]
@@ -164,13 +168,21 @@ proc bus {name width} {
 }
 
 # Refill in the west half and drain in the east half of the north edge, controls at the center
+# With ten banks the refill pins end west of bank 8 and the drain pins start east of bank 9,
+# so that neither bus runs over the pair to reach its logic.
 set west_wing_edge [expr {[lindex $west_columns 1] + $sram_width}]
 set east_wing_edge [lindex $east_columns 1]
-set center [expr {[lindex $core_x 0] + $width / 2}]
+if {$ten_banks} {
+  set refill_end [expr {[lindex $north_pair 0] - 2}]
+  set drain_start [expr {[lindex $north_pair 1] + $sram_width + 2}]
+} else {
+  set refill_end [expr {$center - 1}]
+  set drain_start [expr {$center + 1}]
+}
 place_edge_pins [concat [bus refill_tdata 256] refill_tvalid refill_tlast refill_tready] M5 north \
-  [expr {$west_wing_edge + 2}] [expr {$center - 1}]
+  [expr {$west_wing_edge + 2}] $refill_end
 place_edge_pins [concat drain_tready drain_tvalid drain_tlast [bus drain_tdata 256]] M5 north \
-  [expr {$center + 1}] [expr {$east_wing_edge - 2}]
+  $drain_start [expr {$east_wing_edge - 2}]
 
 # South edge in point order, each write-back point beside the tap point that it updates (tap point p + 4)
 set south_ports {}

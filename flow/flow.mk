@@ -66,7 +66,7 @@ $(FLOW_OUT)/3_1_place_gp.odb: $(FLOW_OUT)/global_place.inputs
 
 # Repair and detailed placement
 $(FLOW_OUT)/place.inputs: $(FLOW_OUT)/3_1_place_gp.odb FORCE
-	$(call record_inputs,$< flow/place.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/place.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.inputs
 	$(call TIMED,place) $(OPENROAD) -log $(FLOW_OUT)/place.log flow/place.tcl > /dev/null

@@ -4,7 +4,7 @@ set out [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "build/flow"}]
 set placed_file [expr {[info exists ::env(FLOW_CHECK_DB)] ? $::env(FLOW_CHECK_DB) : "$out/3_place.odb"}]
 set floorplan_file [expr {[info exists ::env(FLOW_CHECK_FLOORPLAN_DB)] ? $::env(FLOW_CHECK_FLOORPLAN_DB) : "$out/2_floorplan.odb"}]
 set chain_file [expr {[info exists ::env(FLOW_CHECK_CHAINS)] ? $::env(FLOW_CHECK_CHAINS) : "$out/scan_chains.txt"}]
-set banks [expr {[info exists ::env(BANKS)] ? $::env(BANKS) : 8}]
+set banks [expr {[info exists ::env(BANKS)] ? $::env(BANKS) : 10}]
 set failures 0
 
 proc result {name passed detail} {
@@ -135,51 +135,74 @@ set setting [exec grep -E {^FLOW_UTILIZATION \?=} flow/flow.mk]
 result utilization_setting [string match {*= 0.46} $setting] $setting
 
 # SRAM wings, orientation and edges
+# The last number in an SRAM's name is its place in the wing, and place 4 is bank 8 (west) or 9 (east).
 set srams {west {} east {}}
+set north_pair {}
 set sram_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
   incr sram_count
   set name [$inst getName]
-  if {![regexp {west|east} $name wing]} {
-    result sram_wing 0 "$name names no wing"
+  if {![regexp {west|east} $name wing] || ![regexp {(\d+)\D*$} $name -> index]} {
+    result sram_wing 0 "$name names no wing and place"
     continue
   }
-  dict lappend srams $wing $inst
+  if {$index == 4} {
+    dict set north_pair $wing $inst
+  } else {
+    dict lappend srams $wing $inst
+  }
 }
 result sram_count [expr {$sram_count == $banks}] "$sram_count SRAMs for $banks banks"
+
+# Find which side of an SRAM its signal pins are on
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} continue
+    set sum [expr {$sum + $x}]
+    incr count
+  }
+  if {$count == 0} {
+    return none
+  }
+  return [expr {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}]
+}
+
 set core_center [expr {([$core xMin] + [$core xMax]) / 2}]
+set inner_edges {}
 foreach wing {west east} {
   set orient [expr {$wing eq "west" ? "MY" : "R0"}]
+  set facing [expr {$wing eq "west" ? "east" : "west"}]
   set columns {}
   foreach inst [dict get $srams $wing] {
     set box [$inst getBBox]
     set name [$inst getName]
     set half [expr {[$box xMax] <= $core_center ? "west" : ([$box xMin] >= $core_center ? "east" : "center")}]
     result sram_side [expr {$half eq $wing}] "$name in the $half half"
-    set north_pair [expr {[llength [dict get $srams $wing]] == 5 && [$box xMin] > [$core xMin] + 60 * $dbu && [$box xMax] < [$core xMax] - 60 * $dbu}]
-    if {$north_pair} {
-      set expected [expr {$wing eq "west" ? "R0" : "MY"}]
-      result sram_orient [expr {[$inst getOrient] eq $expected}] "$name [$inst getOrient] at the north edge, expected $expected"
-      result sram_edge [expr {[$box yMax] == [$core yMax]}] "$name flush with the north core edge"
-      continue
-    }
-    result sram_orient [expr {[$inst getOrient] eq $orient}] "$name [$inst getOrient], expected $orient (pins towards the center)"
+    result sram_orient [expr {[$inst getOrient] eq $orient}] "$name [$inst getOrient], expected $orient"
+    set side [pin_side $inst]
+    result sram_pins [expr {$side eq $facing}] "$name pins on its $side edge, towards the center"
     set flush [expr {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]}]
     result sram_edge $flush "$name flush with the [expr {[$box yMin] == [$core yMin] ? "south" : "north"}] core edge"
     dict lappend columns [$box xMin] $inst
   }
   set lefts [lsort -integer [dict keys $columns]]
-  result sram_columns [expr {[llength $lefts] == 2}] "$wing wing in [llength $lefts] columns"
+  result sram_columns [expr {[llength $lefts] == 2}] "$wing wing in [llength $lefts] columns, at most two"
   if {[llength $lefts] != 2} continue
   set sram_width [[[lindex [dict get $columns [lindex $lefts 0]] 0] getMaster] getWidth]
   if {$wing eq "west"} {
     result outer_column [expr {[lindex $lefts 0] == [$core xMin]}] "west outer column at x [microns [lindex $lefts 0]], core edge [microns [$core xMin]]"
-    set channel [microns [expr {[lindex $lefts 1] - [lindex $lefts 0] - $sram_width}]]
+    dict set inner_edges west [expr {[lindex $lefts 1] + $sram_width}]
   } else {
     result outer_column [expr {[lindex $lefts 1] + $sram_width == [$core xMax]}] "east outer column ends at x [microns [expr {[lindex $lefts 1] + $sram_width}]], core edge [microns [$core xMax]]"
-    set channel [microns [expr {[lindex $lefts 1] - [lindex $lefts 0] - $sram_width}]]
+    dict set inner_edges east [lindex $lefts 0]
   }
+  set channel [microns [expr {[lindex $lefts 1] - [lindex $lefts 0] - $sram_width}]]
   result channel [expr {abs($channel - 15) < 0.01}] "$wing channel [format %.3f $channel] um, target 15"
   foreach left $lefts {
     set boxes [lsort -integer -index 0 [lmap inst [dict get $columns $left] { list [[$inst getBBox] yMin] [$inst getBBox] }]]
@@ -189,6 +212,40 @@ foreach wing {west east} {
     result mid_gap [expr {[llength $boxes] == 2 && $gap >= 8}] "$wing column at x [microns $left]: [llength $boxes] SRAMs, gap [format %.3f $gap] um, at least 8"
   }
 }
+
+# Banks 8 and 9 side by side at the north edge between the wings, each facing its own wing
+set pair_faults {}
+if {$banks == 10} {
+  if {[dict size $north_pair] != 2 || [dict size $inner_edges] != 2} {
+    lappend pair_faults "banks 8 and 9 or a wing's inner column not found"
+  } else {
+    set west_box [[dict get $north_pair west] getBBox]
+    set east_box [[dict get $north_pair east] getBBox]
+    foreach {wing orient} {west R0 east MY} {
+      set inst [dict get $north_pair $wing]
+      if {[$inst getOrient] ne $orient} {
+        lappend pair_faults "[$inst getName] [$inst getOrient], expected $orient"
+      }
+      if {[pin_side $inst] ne $wing} {
+        lappend pair_faults "[$inst getName] pins face [pin_side $inst]"
+      }
+      if {[[$inst getBBox] yMax] != [$core yMax]} {
+        lappend pair_faults "[$inst getName] not flush with the north core edge"
+      }
+    }
+    if {[$west_box yMin] != [$east_box yMin] || [$west_box xMax] > [$east_box xMin] ||
+        [microns [expr {[$east_box xMin] - [$west_box xMax]}]] > 5} {
+      lappend pair_faults "not side by side, bank 8 west of bank 9"
+    }
+    if {[microns [expr {[$west_box xMin] - [dict get $inner_edges west]}]] < 13 ||
+        [microns [expr {[dict get $inner_edges east] - [$east_box xMax]}]] < 13} {
+      lappend pair_faults "less than a 13 um logic strip between the pair and a wing"
+    }
+  }
+} elseif {[dict size $north_pair] != 0} {
+  lappend pair_faults "[dict size $north_pair] north SRAMs with $banks banks"
+}
+result north_pair [expr {[llength $pair_faults] == 0}] "[dict size $north_pair] SRAMs, [llength $pair_faults] faults [lrange $pair_faults 0 3]"
 
 # Monitor keep-out
 set keepout_x [expr {[microns [$core xMin]] + $core_width / 3}]
@@ -314,6 +371,14 @@ dict for {name side} $sides {
   }
   if {[string match drain_* $name] && [dict get $positions $name] <= $die_center} {
     lappend misplaced "$name in the west half"
+  }
+  if {[dict size $north_pair] == 2} {
+    if {[string match refill_* $name] && [dict get $positions $name] >= [[[dict get $north_pair west] getBBox] xMin]} {
+      lappend misplaced "$name not west of bank 8"
+    }
+    if {[string match drain_* $name] && [dict get $positions $name] <= [[[dict get $north_pair east] getBBox] xMax]} {
+      lappend misplaced "$name not east of bank 9"
+    }
   }
 }
 result pin_sides [expr {[llength $misplaced] == 0}] "[dict size $sides] ports, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
