@@ -52,3 +52,7 @@ ci:
 	$(MAKE) early
 
 include flow/flow.mk
+
+# Reduce the placed picture for the README
+runs/place.png: $(FLOW_OUT)/place.png
+	convert $< -resize 480x -colors 32 $@

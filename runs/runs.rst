@@ -28,3 +28,13 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - not run
      - 6,186
+   * - r04_place_10_banks
+     - 6b23bda
+     - 10
+     - detailed placement
+     - +2.5
+     - 0
+     - -13.8 (before the tree)
+     - 0
+     - not run
+     - 6,928
