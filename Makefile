@@ -52,6 +52,7 @@ ci:
 	$(MAKE) early
 
 include flow/flow.mk
+include tests/tests.mk
 
 # Reduce the placed picture for the README
 runs/place.png: $(FLOW_OUT)/place.png

@@ -75,3 +75,36 @@ input_ns = [0.0, 4.5]
 name = ["ring_out_*"]
 modes = ["shift"]
 output_ns = [0.0, 4.5]
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["commit_acknowledge", "commit_request", "status_acknowledge", "status_request"]
+reason = "four-phase handshake levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["commit_config"]
+to = ["commit_fields"]
+reason = "the commit transfer register holds still while its request is high and is copied only under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["status_transfer"]
+to = ["u_ring_node.u_config_registers.status_copy"]
+reason = "the status transfer register holds still while its request is high and is copied only under the synchronized request"
+
+# Resets, asynchronous at the pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_synchronizer.metastable"]
+modes = ["func"]
+reason = "the core reset pin reaches only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_synchronizer.metastable"]
+modes = ["func"]
+reason = "the ring reset pin reaches only its two-flop synchronizer"
