@@ -35,7 +35,7 @@ names the bench run or flow run that covers the finding.
      - A ring read crossing to the core cannot answer within one ring cycle of pass-through.
      - medium
      - Configuration registers and a copy of the status live in the ring domain.
-     - Bench ``ring`` (every register read in back-to-back frames)
+     - Bench ``registers`` (every register read in back-to-back frames)
    * - O5
      - Bundles that start at banks 5, 6 or 7 come out with their words scrambled when wings emit in bank order.
      - medium
@@ -45,7 +45,7 @@ names the bench run or flow run that covers the finding.
      - A core reset during the commit handshake repeats the commit on default configuration while the ring reports success.
      - high
      - Configuration travels whole in a transfer register without reset, a pending commit is taken after the reset, status has a sticky core-reset bit, neither side starts a handshake before seeing the other side low.
-     - Bench ``core_reset`` (3, 12 and 40 cycles at each handshake phase), ``ring_reset``
+     - Bench ``core_handshake`` (resets of 3, 12 and 40 cycles at each handshake phase), ``ring_reset``
    * - L2
      - With ``drain_tready`` only into a register, every beat is sent twice or a beat is withdrawn.
      - high
@@ -60,12 +60,12 @@ names the bench run or flow run that covers the finding.
      - Register writes reach the sequencer mid-tile (an equality end test never matches, a stride change remaps written words, a stride of 12 wraps with 10 banks).
      - medium
      - Snapshot taken at sweep start, end tests by comparison, a skew of ``BANKS`` or more refused.
-     - Bench ``ring`` (writes while a sweep runs, out-of-range values)
+     - Bench ``registers`` (writes while a sweep runs, out-of-range values)
    * - L5
      - Clock gates in front of control state keep random pointers through a synchronous reset, and the arbiter copies disagree for good.
      - medium
      - Control state is never gated, a gate in front of a register with a reset is opened by the reset, an assertion checks that the arbiter copies agree.
-     - Bench ``random_init``; signoff gatesim
+     - Bench ``random_start``; signoff gatesim
    * - B1
      - Interleaved bumps on a 50 um grid give each rail one bump per 5,000 um2, so the SRAM wings would drop about 5.6%.
      - high
@@ -85,7 +85,7 @@ names the bench run or flow run that covers the finding.
      - A second commit loads the transfer register under a live request, so the core copies a mixture of two configurations or loses one.
      - high
      - A write to ``CONTROL`` while the request or the synchronized acknowledge is high is refused, with ``COMMIT_BUSY`` and ``REFUSED`` in ``RING_STATUS``.
-     - Bench ``ring`` (second commit refused)
+     - Bench ``registers`` (second commit refused)
    * - R2
      - A ring reset that ends inside a frame makes payload bytes look like a hop count, and the tail is forwarded as a new frame.
      - high
@@ -100,4 +100,4 @@ names the bench run or flow run that covers the finding.
      - A short core reset lets the core reload its status transfer register while the ring copies it.
      - medium
      - After a core reset the status request stays low and the transfer register unchanged for 64 core cycles, then the core waits for the acknowledge to be low.
-     - Bench ``core_reset`` (short resets at each status phase)
+     - Bench ``core_handshake`` (short resets at each status phase)
