@@ -30,7 +30,7 @@ names the bench run or flow run that covers the finding.
      - Drain words granted out of order fill the drain FIFO with younger beats while the head beat waits for a starved bank.
      - medium
      - A FIFO place is reserved for a whole beat, in beat order, before any of its words is granted.
-     - Bench ``drain`` (stride that starves one bank, ready low for 2,000 cycles)
+     - Bench ``drain`` (a skew pair where drain words get their bank only by ageing, bundle timing held to the model's; ready low for 2,000 cycles)
    * - O4
      - A ring read crossing to the core cannot answer within one ring cycle of pass-through.
      - medium
@@ -85,19 +85,19 @@ names the bench run or flow run that covers the finding.
      - A second commit loads the transfer register under a live request, so the core copies a mixture of two configurations or loses one.
      - high
      - A write to ``CONTROL`` while the request or the synchronized acknowledge is high is refused, with ``COMMIT_BUSY`` and ``REFUSED`` in ``RING_STATUS``.
-     - Bench ``registers`` (second commit refused)
+     - Bench ``registers`` (a second commit refused with ``REFUSED`` and ``COMMIT_BUSY``; the pending sweep runs with the first commit's values)
    * - R2
      - A ring reset that ends inside a frame makes payload bytes look like a hop count, and the tail is forwarded as a new frame.
      - high
      - ``ring_in_frame`` is sampled in a flop without reset, and the node decodes and forwards nothing until it has seen the frame signal low.
-     - Bench ``ring_reset`` (reset ending mid-frame)
+     - Bench ``ring_reset`` (four resets ending inside a 14-byte frame; no tail byte passed on, no tail write taken)
    * - R3
      - After a core reset the rest of a cut refill packet is stored as the new tile's first beats, and bundles read them before ``refill_tlast`` shows the error.
      - high
      - Bundles read a plane only once it is complete with a matching ``refill_tlast``, and after a short packet the next packet refills the same plane.
-     - Bench ``core_reset`` (reset in mid-refill)
+     - Bench ``core_reset`` (3-cycle reset in mid-refill; ``FRAME_ERROR``, plane refilled by the next packet; in every run no level-1 bundle before its plane is complete)
    * - R4
      - A short core reset lets the core reload its status transfer register while the ring copies it.
      - medium
      - After a core reset the status request stays low and the transfer register unchanged for 64 core cycles, then the core waits for the acknowledge to be low.
-     - Bench ``core_handshake`` (short resets at each status phase)
+     - Bench ``core_handshake`` (64 resets of 3 cycles at offsets 0 to 63; every ``STATUS`` read equals a value the core had)

@@ -14,7 +14,11 @@ module window_buffer_tb;
   localparam int REFILL_PACKET_GAPS = 2;
 
   localparam int IDLE_BEFORE_DROP = 400;
+  localparam int TAP_LATENCY = 5;
   localparam int STATUS_POLLS = 40;
+  localparam int STATUS_RESET_OFFSETS = 64;
+  localparam int STATUS_RESET_SPACING = 900;
+  localparam int STATUS_REFRESH_CYCLES = 400;
 
   // ports
   logic clk;
@@ -112,12 +116,13 @@ module window_buffer_tb;
   realtime tile_first_time [int];
   int bundles_seen;
   int planes_complete;
+  longint plane_complete_cycle [int];
   int distance_min;
   int distance_max;
   int finished_distance_min;
   int finished_distance_max;
   longint last_bundle_cycle;
-  bit start_bank_seen [BANKS];
+  int start_bank_count [BANKS];
 
   // lanes
   lane_entry_t lane_queue [$];
@@ -159,9 +164,12 @@ module window_buffer_tb;
   logic drain_held_last;
   int drain_beats_taken;
 
-  // expected core status
+  // expected core status, and the values it has taken while recorded
   logic [4:0] status_value;
   logic [4:0] status_known;
+  bit status_recording;
+  logic [4:0] history_value [$];
+  logic [4:0] history_known [$];
 
   // ring master
   ring_frame_t ring_queue [$];
@@ -169,6 +177,7 @@ module window_buffer_tb;
   bit ring_sending;
   int ring_byte_index;
   int ring_gap_left;
+  int ring_reset_end_byte;
   int ring_frame_serial;
   int drive_frame_id;
   int drive_index;
@@ -265,15 +274,25 @@ module window_buffer_tb;
 
     build_packets();
     if (scan_out !== 16'h0000) fail($sformatf("scan_out is %h, not 0", scan_out));
-    check_reset_outputs(reset_now, reset_first);
+    check_reset_outputs(reset_now);
     watch_taps(reset_now);
     watch_drain(reset_now, reset_ended);
-    drive_refill(reset_ended);
+    drive_refill(reset_now, reset_ended);
     drive_writeback(reset_now, reset_ended);
     check_plane_deadlines();
     if (reset_first) apply_core_reset();
     track_idle(reset_now);
+    if (status_recording) record_status();
     core_reset_previous = reset_now;
+  endfunction
+
+  function automatic void record_status();
+    int last;
+
+    last = history_value.size() - 1;
+    if (last >= 0 && history_value[last] == status_value && history_known[last] == status_known) return;
+    history_value.push_back(status_value);
+    history_known.push_back(status_known);
   endfunction
 
   function automatic void drive_core_idle();
@@ -285,12 +304,10 @@ module window_buffer_tb;
     writeback_data = {8{$urandom}};
   endfunction
 
-  // Give tap_valid and drain_tvalid one cycle to fall, since a registered output sees the
-  // synchronous reset only at the next edge. refill_tready must be low at once.
-  function automatic void check_reset_outputs(input bit reset_now, input bit reset_first);
+  // Hold every valid and ready low from the first reset cycle, the one after the second rising edge.
+  function automatic void check_reset_outputs(input bit reset_now);
     if (!reset_now) return;
     if (refill_tready) fail("refill_tready is high during a core reset");
-    if (reset_first) return;
     if (tap_valid) fail("tap_valid is high during a core reset");
     if (drain_tvalid) fail("drain_tvalid is high during a core reset");
   endfunction
@@ -332,6 +349,18 @@ module window_buffer_tb;
       fail($sformatf("bundle %0d (tile %0d, level %0d, row %0d): tap_step %0d, expected %0d", bundles_seen, tile, level - 1, row, tap_step, level - 1));
     end
 
+    // Require a level 1 bundle to be granted after the beat that completed its plane, which puts
+    // it at the pins one tap latency after the following cycle at the earliest.
+    if (level == 1) begin
+      if (!plane_complete_cycle.exists(tile)) begin
+        fail($sformatf("bundle %0d reads refill plane %0d, which is not complete", bundles_seen, tile));
+      end
+      if (core_cycle < plane_complete_cycle[tile] + 1 + TAP_LATENCY) begin
+        fail($sformatf("bundle %0d of plane %0d appears %0d cycles after the plane's last beat, sooner than a grant after it allows",
+                       bundles_seen, tile, core_cycle - plane_complete_cycle[tile]));
+      end
+    end
+
     // compare every defined point
     for (int q = 0; q < 4; q++) begin
       word = first_word + q;
@@ -362,7 +391,7 @@ module window_buffer_tb;
       if (distance > distance_max) distance_max = distance;
     end
     bank = modulo(modulo(first_word, 2 * BANKS) + int'(sweep.stride) * row + int'(sweep.offset) * (level - 1), BANKS);
-    start_bank_seen[bank] = 1'b1;
+    start_bank_count[bank]++;
   endfunction
 
   // write-backs
@@ -461,7 +490,7 @@ module window_buffer_tb;
     end
   endfunction
 
-  function automatic void drive_refill(input bit reset_ended);
+  function automatic void drive_refill(input bit reset_now, input bit reset_ended);
     refill_beat_t beat;
     bit go;
 
@@ -485,6 +514,13 @@ module window_buffer_tb;
       if (!sweep_active) promote();
       if (planes_complete >= int'(sweep.tiles)) fail($sformatf("refill_tready is high after all %0d planes of the sweep", sweep.tiles));
     end
+
+    // Take plane 0 at once. No bundle, write-back or drain word can use a bank before the plane is
+    // complete, so the refill buffer never fills and refill_tready stays high through every packet
+    // until then, bad ones included. The model takes such a plane in ROWS consecutive cycles.
+    if (sweep_active && planes_complete == 0 && !reset_now && !refill_tready) begin
+      fail($sformatf("refill_tready fell before plane 0 was complete (%0d beats of its packet taken)", taken_beats.size()));
+    end
     if (!(refill_offering && refill_tready)) return;
 
     // beat taken at the end of this cycle
@@ -505,6 +541,7 @@ module window_buffer_tb;
     if (!beat.last) return;
     if (taken_beats.size() == int'(sweep.rows)) begin
       store_plane(planes_complete);
+      plane_complete_cycle[planes_complete] = core_cycle;
       planes_complete++;
     end else begin
       frame_errors_seen++;
@@ -618,6 +655,7 @@ module window_buffer_tb;
     bundle_cycle.delete();
     tile_first_cycle.delete();
     tile_first_time.delete();
+    plane_complete_cycle.delete();
     plane_deadline_tile.delete();
     plane_deadline_cycle.delete();
     bundles_seen = 0;
@@ -751,6 +789,7 @@ module window_buffer_tb;
 
     check_ring_output();
     drive_ring(reset_now, reset_ended);
+    if (reset_ended) ring_reset_end_byte = drive_index;
     model_ring_node(reset_now, reset_next, reset_ended);
     if (reset_now && !ring_reset_previous) apply_ring_reset();
     ring_reset_previous = reset_now;
@@ -1294,12 +1333,44 @@ module window_buffer_tb;
     wait_sweeps(3, 20000);
     check_status(1'b0, "after the sparse sweep");
     refill_mode = REFILL_BURST;
+
+    // bad packets back to back, each sweep waiting on its plane while STATUS is read
+    progress("refill: ROWS 16, one plane behind packets of 17, 15 and 33 beats");
+    framing_sweep(16, 1, 1, '{17, 15, 33, 16});
+    progress("refill: ROWS 1, one plane behind packets of 2 and 5 beats");
+    framing_sweep(1, 2, 1, '{2, 5, 1});
+    progress("refill: ROWS 3, packets of 7, 2 and 9 beats before plane 0 and of 1 beat before plane 1");
+    framing_sweep(3, 2, 2, '{7, 2, 9, 3, 1, 3});
+    progress("refill: ROWS 1, packets of 4 and 3 beats before plane 1");
+    framing_sweep(1, 3, 2, '{1, 4, 3, 1});
+  endtask
+
+  // Send the first packet alone and check FRAME_ERROR while the sweep waits, then send the rest
+  // back to back. The scoreboard checks every bundle and drain beat that follows.
+  task automatic framing_sweep(input int rows, input int steps, input int tiles, input int lengths [$]);
+    int serial;
+    int target;
+
+    target = sweeps_done + 1;
+    configure(rows, steps, 3, 0, 12, tiles);
+    commit(serial);
+    queue_packet(serial, lengths[0], 5, 1'b0);
+    wait_sweep_running(serial);
+    while (refill_queue.size() > 0 || packet_requests.size() > 0) @(negedge clk);
+    check_status(1'b1, $sformatf("after a %0d-beat packet with ROWS %0d", lengths[0], rows));
+
+    // the rest without gaps
+    for (int i = 1; i < lengths.size(); i++) queue_packet(serial, lengths[i], 5, 1'b0);
+    wait_sweeps(target, 20000);
+    check_status(1'b0, "after the sweep");
   endtask
 
   task automatic test_drain();
     int serial;
     longint stall_start;
     int held_cycles;
+    longint aged_span;
+    longint expected_span;
 
     // ready high, toggling, a long stall and random, with a stride that starves one bank
     progress("drain: ROWS 16, STEPS 4, 16 tiles, STRIDE 2");
@@ -1341,10 +1412,30 @@ module window_buffer_tb;
     wait_sweeps(2, 20000);
     drain_mode = DRAIN_HIGH;
     check_status(1'b0, "after random ready");
+
+    // With STRIDE 0 every row of a level lies on the same banks, so the two middle banks of a
+    // bundle pair are read in every cycle and a drain word there gets its bank only once it has
+    // waited 8 cycles. The model places every bundle of this sweep in the RTL's own cycle:
+    //   python3 model/window_buffer_model.py sweep --banks 10 --rows 16 --steps 3 --stride 0
+    //     --offset 3 --round-trip 12 --tiles 16
+    // prints 126.00 cycles per tile, 10.00 of them lost to aged refill or drain words, and
+    // with --banks 8 it prints 134.00, 19.00 of them lost to aged words.
+    progress("drain: ROWS 16, STEPS 3, STRIDE 0, OFFSET 3, drain words that age past bundles");
+    configure(16, 3, 0, 3, 12, 16);
+    run_sweep(20000);
+    aged_span = tile_first_cycle[12] - tile_first_cycle[4];
+    expected_span = (BANKS == 10) ? 8 * 126 : 8 * 134;
+    progress($sformatf("drain: tiles 4 to 12 took %0d cycles, the model %0d", aged_span, expected_span));
+    if (aged_span != expected_span) begin
+      fail($sformatf("tiles 4 to 12 took %0d cycles with aged drain words, the model takes %0d", aged_span, expected_span));
+    end
   endtask
 
   task automatic test_core_reset();
     int serial;
+    int cut_beats;
+    int errors;
+    int target;
 
     configure(16, 4, 3, 0, 12, 6);
     first_cycle_writeback = 1'b1;
@@ -1356,8 +1447,22 @@ module window_buffer_tb;
     while (planes_complete < 1 || taken_beats.size() < 6) @(negedge clk);
     core_reset_pulse(3);
     check_status(1'b0, "after a reset in mid-refill");
-    progress("core reset: new sweep, the rest of the cut packet arrives short");
-    run_sweep(20000);
+
+    // The rest of the cut packet is the first one that the next sweep takes. It must set
+    // FRAME_ERROR and leave plane 0 to the packet after it, which the scoreboard checks.
+    cut_beats = 0;
+    while (cut_beats < refill_queue.size() && !refill_queue[cut_beats].last) cut_beats++;
+    cut_beats++;
+    progress($sformatf("core reset: new sweep, the last %0d beats of the cut packet arrive as a short packet", cut_beats));
+    errors = frame_errors_seen;
+    target = sweeps_done + 1;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (frame_errors_seen == errors) @(negedge clk);
+    if (planes_complete != 0) fail("a plane was completed before the rest of the cut packet was taken");
+    check_status(1'b1, "after the rest of the cut packet");
+    wait_sweeps(target, 20000);
+    check_status(1'b0, "after the sweep that followed the cut packet");
 
     // in mid-issue
     progress("core reset: 12 cycles while bundles issue");
@@ -1400,6 +1505,7 @@ module window_buffer_tb;
   task automatic test_core_handshake();
     int offsets [12] = '{-30, -6, 0, 3, 8, 12, 16, 20, 26, 40, 90, 160};
     int lengths [3] = '{3, 12, 40};
+    longint previous_reset_end;
     int frame_id;
     int started;
     int dropped;
@@ -1433,6 +1539,76 @@ module window_buffer_tb;
       end
     end
     first_cycle_writeback = 1'b0;
+
+    // Short resets across the status handshake. Packets left by a commit that a reset stopped
+    // are short for ROWS 16, so they add framing errors and nothing else.
+    configure(16, 1, 3, 0, 12, 1);
+    core_reset_pulse(3);
+    previous_reset_end = core_cycle;
+    for (int o = 0; o < STATUS_RESET_OFFSETS; o++) status_reset(o, previous_reset_end);
+  endtask
+
+  // Hold a sweep on a short packet with a stray write-back, so that the status before the
+  // reset (BUSY, FRAME_ERROR, WB_ERROR) and after it (CORE_RESET) differ in four bits. Then
+  // read STATUS back to back across a 3-cycle reset. The status handshake restarts after
+  // each reset and repeats every six ring cycles or so (about 64 core cycles), so a reset a
+  // fixed time after the previous one plus an offset of 0 to 63 cycles meets each phase.
+  task automatic status_reset(input int offset, inout longint previous_reset_end);
+    int serial;
+    int reads;
+    longint target;
+    longint reset_end;
+    longint refreshed;
+    logic [7:0] value;
+
+    commit(serial);
+    queue_packet(serial, 3, 5, 1'b0);
+    wait_sweep_running(serial);
+    while (refill_queue.size() > 0 || packet_requests.size() > 0) @(negedge clk);
+    if (planes_complete > 0) fail("the short packet did not hold the sweep");
+    stray_writeback_request = 1'b1;
+    while (stray_writeback_request) @(negedge clk);
+    check_status(1'b1, "before the reset");
+    target = previous_reset_end + STATUS_RESET_SPACING + longint'(offset);
+    if (core_cycle >= target) fail($sformatf("the held sweep was ready %0d cycles after the last reset, past the reset spacing", core_cycle - previous_reset_end));
+    history_value.delete();
+    history_known.delete();
+    status_recording = 1'b1;
+    record_status();
+
+    // reads across the reset until the new status shows
+    reset_end = -1;
+    refreshed = -1;
+    reads = 0;
+    fork
+      while (refreshed < 0) begin
+        read_status_consistent(value);
+        reads++;
+        if (reset_end >= 0 && ((value[4:0] ^ status_value) & status_known) == 5'b0) refreshed = core_cycle;
+        if (reset_end >= 0 && refreshed < 0 && core_cycle - reset_end > STATUS_REFRESH_CYCLES) begin
+          fail($sformatf("STATUS still reads %02h, not %02h, %0d cycles after a 3-cycle reset", value, status_value, core_cycle - reset_end));
+        end
+      end
+      begin
+        while (core_cycle < target) @(negedge clk);
+        core_reset_pulse(3);
+        reset_end = core_cycle;
+      end
+    join
+    status_recording = 1'b0;
+    previous_reset_end = reset_end;
+    progress($sformatf("core handshake: 3-cycle reset at offset %0d, %0d reads each a status that the core had, %02h read %0d cycles after it",
+                       offset, reads, value, refreshed - reset_end));
+  endtask
+
+  // read STATUS and require one of the values recorded since the recording began
+  task automatic read_status_consistent(output logic [7:0] value);
+    ring_read(STATUS, value);
+    if (value[7:5] != 3'b000) fail($sformatf("STATUS reads %02h, with reserved bits set", value));
+    foreach (history_value[i]) begin
+      if (((value[4:0] ^ history_value[i]) & history_known[i]) == 5'b0) return;
+    end
+    fail($sformatf("STATUS reads %02h, which is no status that the core had", value));
   endtask
 
   task automatic test_ring_reset();
@@ -1453,17 +1629,23 @@ module window_buffer_tb;
     wait_cycles_until_bundles(30, 5000);
     ring_reset_pulse(3);
 
-    // in mid-frame, the tail continues past the reset
-    progress("ring reset: in the first bytes of a 14-byte write frame");
+    // Cut a 14-byte frame whose tail holds a write of ROWS 5 to this node every four bytes, with
+    // the reset ending at four successive bytes. The node model fails on any tail byte that is
+    // passed on, and the read of ROWS fails if any tail write was served.
+    progress("ring reset: resets that end inside a 14-byte frame");
     wait_cycles_until_bundles(90, 5000);
-    frame = make_frame(0, {1'b1, 3'b000, 4'(ROWS)}, 8'd5, 14);
-    frame.trap = 1'b1;
-    id = ring_send(frame);
-    while (!ring_sending) @(negedge ring_clk);
-    ring_reset_pulse(2);
-    ring_wait(id);
-    ring_read(ROWS, value);
-    progress($sformatf("ring reset: ROWS reads %0d after the cut frame", value));
+    for (int k = 0; k < 4; k++) begin
+      frame = make_frame(0, {1'b1, 3'b000, 4'(ROWS)}, 8'd5, 14);
+      frame.trap = 1'b1;
+      id = ring_send(frame);
+      while (!ring_sending) @(negedge ring_clk);
+      repeat (k) @(negedge ring_clk);
+      ring_reset_pulse(2);
+      ring_wait(id);
+      ring_read(ROWS, value);
+      if (value != register_reset_value(ROWS)) fail($sformatf("ROWS reads %0d after a reset that ended inside a frame", value));
+      progress($sformatf("ring reset: reset ended before byte %0d of the frame, tail neither served nor passed on", ring_reset_end_byte));
+    end
 
     // a frame in the first cycle after the reset
     progress("ring reset: frame in the first cycle after the reset");
@@ -1568,14 +1750,50 @@ module window_buffer_tb;
     queue_planes(serial, 5, 3);
     if (!sweep_active) fail("the first sweep ended while drain_tready was low");
     check_commit_busy(1'b1, 1);
-    progress("registers: second commit while one waits");
-    ring_write(CONTROL, 8'h00, REFUSAL_EXPECTED, response);
-    ring_read(RING_STATUS, value);
+
+    // Change registers first, so that a transfer register reloaded under the live request
+    // would run the next sweep with ROWS 6 and TILES 2 and fail the scoreboard.
+    progress("registers: second commit while one is in progress");
     write_register(ROWS, 6);
+    write_register(TILES, 2);
+    write_register(BASE0 + 1, 192);
+    ring_write(CONTROL, 8'h00, REFUSAL_EXPECTED, response);
+    if (!response[1]) fail($sformatf("second commit while one is in progress answered %02h, not refused", response));
     ring_read(RING_STATUS, value);
+    if (value[1:0] != 2'b11) fail($sformatf("RING_STATUS reads %02h after the refused commit, not REFUSED and COMMIT_BUSY", value));
+    ring_read(ROWS, value);
     drain_mode = DRAIN_HIGH;
     wait_settled(30000);
+    progress("registers: the pending commit ran with the values it was written with");
     check_status(1'b0, "after both sweeps");
+    check_commit_busy(1'b0, 5);
+
+    // the values written around the refused commit take effect with the next one
+    progress("registers: a commit after the handshake takes the new values");
+    run_sweep(20000);
+
+    // A core reset keeps the core from taking a commit, so the refused second commit comes
+    // while the first still waits in the transfer register. The sweep after the reset must
+    // run with the first commit's ROWS 4 and TILES 2.
+    progress("registers: second commit while the first waits out a core reset");
+    configure(4, 2, 5, 1, 9, 2);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    commit(serial);
+    queue_planes(serial, 4, 2);
+    write_register(ROWS, 7);
+    write_register(TILES, 1);
+    ring_write(CONTROL, 8'h00, REFUSAL_EXPECTED, response);
+    if (!response[1]) fail($sformatf("second commit during a core reset answered %02h, not refused", response));
+    ring_read(RING_STATUS, value);
+    if (value[1:0] != 2'b11) fail($sformatf("RING_STATUS reads %02h after the refused commit, not REFUSED and COMMIT_BUSY", value));
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_settled(20000);
+    if (int'(sweep.serial) != serial) fail("the commit written during the core reset did not run");
+    progress("registers: the commit written during the reset ran with its own values");
+    check_status(1'b0, "after the sweep that waited out the reset");
     check_commit_busy(1'b0, 5);
   endtask
 
@@ -1590,7 +1808,7 @@ module window_buffer_tb;
       '{4, 2, 3, 4, 3, 20},
       '{6, 1, 8, 3, 2, 6}
     };
-    int missing;
+    string counts;
 
     for (int s = 0; s < 8; s++) begin
       progress($sformatf("wrap: STRIDE %0d, OFFSET %0d", settings[s][0], settings[s][1]));
@@ -1599,10 +1817,13 @@ module window_buffer_tb;
       if (s == 5) configure_bases(64, 0, 224, 32, 160);
       run_sweep(20000);
     end
-    missing = 0;
-    for (int bank = 0; bank < BANKS; bank++) if (!start_bank_seen[bank]) missing++;
-    if (missing > 0) fail($sformatf("%0d start banks never occurred", missing));
-    progress("wrap: bundles started on every bank");
+    // every start bank, wrapped ones included
+    counts = "";
+    for (int bank = 0; bank < BANKS; bank++) counts = {counts, $sformatf(" %0d", start_bank_count[bank])};
+    progress($sformatf("wrap: bundles by start bank 0 to %0d:%s", BANKS - 1, counts));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (start_bank_count[bank] == 0) fail($sformatf("no bundle started on bank %0d", bank));
+    end
   endtask
 
   task automatic test_formats();
@@ -1740,6 +1961,7 @@ module window_buffer_tb;
     bundle_cycle.delete();
     tile_first_cycle.delete();
     tile_first_time.delete();
+    plane_complete_cycle.delete();
     bundles_seen = 0;
     planes_complete = 0;
     distance_min = 1 << 30;
@@ -1747,7 +1969,7 @@ module window_buffer_tb;
     finished_distance_min = 0;
     finished_distance_max = 0;
     last_bundle_cycle = 0;
-    for (int bank = 0; bank < BANKS; bank++) start_bank_seen[bank] = 1'b0;
+    for (int bank = 0; bank < BANKS; bank++) start_bank_count[bank] = 0;
 
     // lanes
     lane_queue.delete();
@@ -1788,6 +2010,9 @@ module window_buffer_tb;
     drain_beats_taken = 0;
     status_value = 5'b00010;
     status_known = 5'b10111;
+    status_recording = 1'b0;
+    history_value.delete();
+    history_known.delete();
 
     // ring
     ring_queue.delete();
@@ -1795,6 +2020,7 @@ module window_buffer_tb;
     ring_sending = 1'b0;
     ring_byte_index = 0;
     ring_gap_left = 0;
+    ring_reset_end_byte = -1;
     ring_frame_serial = 0;
     drive_frame_id = -1;
     drive_index = 0;
