@@ -75,7 +75,7 @@ Ports
      - in, out
      - 16, 16
      -
-     - Scan chains; ``scan_out`` is 0 in the RTL
+     - Scan chains; ``scan_out`` is 0 in the RTL and undefined outside shift mode once the chains are stitched
    * - ``refill_tdata``
      - in
      - 256

@@ -354,3 +354,50 @@ QN), clock gates, 5% OCV and the uncertainties are in every timing figure from
 the first placement. The flow's own constraints leave ``scan_enable`` free,
 so that shift paths through gated registers get hold repair. Only sign-off's
 shift mode holds it at 1.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.2 times as wide as it is tall. Its core area is
+the synthesized cell area with scan flops plus the SRAM area, divided by the
+starting utilization of 0.46. With 10 banks that is
+(6,711 + 14,045) / 0.46 = 45,121 um2. The height is rounded to 2.16 um and
+the width to 0.432 um, where the row, site and M4 track grids meet, so the
+core is 233.28 x 194.40 um inside a 2.16 um margin (die 237.60 x 198.72 um),
+at 46.2% utilization with the taps. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (core coordinates from the die origin, um)
+   * - West wing, banks 0, 2, 4, 6
+     - Outer column at x 2.16, inner column at x 33.88 (15 um channel), both mirrored (MY) so that the pins face east
+   * - East wing, banks 1, 3, 5, 7
+     - The mirror image, in R0, pins facing west
+   * - Banks 8 and 9
+     - Side by side at the north edge about the centre line, x 101.00 and 119.88, 2.16 um apart; bank 8 in R0 with its pins toward the west wing, bank 9 in MY with its pins toward the east wing
+   * - Lower and upper SRAMs
+     - Flush with the south edge (y 2.16) and the north edge (y 112.56), leaving 26.4 um at mid-height for the west pins, the ring node and the reset synchronizers
+   * - Monitor keep-out
+     - x 69.92 to 89.92, y 89.36 to 109.36: one third of the width from the west edge at mid-height, with a hard placement blockage, routing obstructions on M1 to M4 and the rows cut around it
+   * - North pins (M5)
+     - Refill from the west wing to bank 8, drain from bank 9 to the east wing, so that neither bus runs over the SRAM pair
+   * - South pins (M5)
+     - Tap points 0 to 15 from west to east, each write-back point beside the tap point that it updates (tap point ``p + 4``)
+   * - West pins
+     - Clocks, resets, ring and scan
+
+The 19 um strip between the west wing's inner column and the keep-out holds
+the west wing's logic. The sequencer, the central arbiter copy and the core
+side of the crossings sit east of the keep-out, the refill and drain logic on
+either side of banks 8 and 9, and the tap assembly and write-back registers
+along the south edge. The wings reach the centre on M5 to M7 over the
+keep-out or around it.
+
+Signals route on M1 to M7. The power grid has M1 rails, M5 straps that also
+reach the SRAMs' M4 pins, M6 and M7 straps, and M8 and M9 for power alone,
+with M8 and M9 straps over the SRAM columns too. It is fed on M9 at bump
+sites, each rail's bumps 50 um apart and the VDD and VSS grids offset by
+25 um, each bump given as several source points on the straps under a 16 um
+pad. Each SRAM is taken as 3.5 mW at full rate, which is an estimate.

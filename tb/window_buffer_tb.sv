@@ -273,7 +273,6 @@ module window_buffer_tb;
     reset_ended = !reset_now && core_reset_previous;
 
     build_packets();
-    if (scan_out !== 16'h0000) fail($sformatf("scan_out is %h, not 0", scan_out));
     check_reset_outputs(reset_now);
     watch_taps(reset_now);
     watch_drain(reset_now, reset_ended);
