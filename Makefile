@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/window_buffer.toml
 PYTHON ?= python3
 
-.PHONY: model bench function ci check-flow check-flow-selftest early
+.PHONY: model bench function ci check-flow check-flow-selftest early handoff signoff own-checks
 
 # Run the reference model checks and the stride table
 model:
@@ -57,3 +57,25 @@ include tests/tests.mk
 # Reduce the placed picture for the README
 runs/place.png: $(FLOW_OUT)/place.png
 	convert $< -resize 480x -colors 32 $@
+
+# Write the hand-off views, one session a corner
+VIEWS := build/views
+handoff: $(FLOW_OUT)/6_final.gds
+	FLOW_CORNER=slow FLOW_VIEWS=$(VIEWS) openroad -no_init -no_splash -exit -threads 4 -log build/views_slow.log flow/handoff.tcl > /dev/null
+	FLOW_CORNER=fast FLOW_VIEWS=$(VIEWS) openroad -no_init -no_splash -exit -threads 4 -log build/views_fast.log flow/handoff.tcl > /dev/null
+	ls -l $(VIEWS)
+
+# Run the project's own checks on the final database and netlist
+own-checks: $(FLOW_OUT)/6_final.odb
+	$(MAKE) check_floorplan FLOOR_DB=$(FLOW_OUT)/6_final.odb
+	$(MAKE) clock_report
+	$(MAKE) scan-sim
+	$(MAKE) four-state
+	$(MAKE) netlist-bench
+
+# Rebuild the block to GDS, then run sign-off and the project's checks
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/window_buffer; echo $$? > build/signoff_status
+	$(MAKE) -k own-checks
+	test "$$(cat build/signoff_status)" = 0
+

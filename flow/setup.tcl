@@ -38,16 +38,26 @@ if {[info commands read_db] eq ""} {
 set_thread_count 4
 
 # Libraries and corners
+# A session that writes a timing view loads its one corner alone (FLOW_CORNER), since with both loaded
+# the fast view takes the slow clock-to-output.
 source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
+if {[info exists ::env(FLOW_CORNER)]} {
+  set corner_libs [dict create slow $slow_libs fast $fast_libs]
+  foreach lib [dict get $corner_libs $::env(FLOW_CORNER)] {
+    read_liberty $lib
+  }
+  read_liberty $sram_lib
+} else {
+  define_corners slow fast
+  foreach lib $slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $fast_libs {
+    read_liberty -corner fast $lib
+  }
+  read_liberty -corner slow $sram_lib
+  read_liberty -corner fast $sram_lib
 }
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
-}
-read_liberty -corner slow $sram_lib
-read_liberty -corner fast $sram_lib
 
 # Cell choice and parasitics estimate, once a design is loaded
 # SLVT stays barred until setup repair, which may use it on critical paths only.
