@@ -67,7 +67,7 @@ handoff: $(FLOW_OUT)/6_final.gds
 
 # Run the project's own checks on the final database and netlist
 own-checks: $(FLOW_OUT)/6_final.odb
-	$(MAKE) check_floorplan FLOOR_DB=$(FLOW_OUT)/6_final.odb
+	FLOW_CHECK_DB=$(FLOW_OUT)/6_final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 	$(MAKE) clock_report
 	$(MAKE) scan-sim
 	$(MAKE) four-state
