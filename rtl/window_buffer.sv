@@ -415,7 +415,11 @@ module window_buffer
 
   // Compare the arbiter copies from the first reset on, because they start
   // apart at power-up. Each decides alone, so they must agree from then on.
-  logic copies_aligned = 1'b0;
+  logic copies_aligned;
+
+  initial begin
+    copies_aligned = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
