@@ -570,6 +570,7 @@ module window_buffer_tb;
         void'(plane_deadline_cycle.pop_front());
       end else if (core_cycle > plane_deadline_cycle[0]) begin
         fail($sformatf("refill plane %0d was taken before tile %0d issued a bundle", plane_deadline_tile[0] + 2, plane_deadline_tile[0]));
+        return;
       end else begin
         break;
       end
