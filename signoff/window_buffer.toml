@@ -1,4 +1,4 @@
-include = "signoff/window_buffer.limits.toml"
+include = ["signoff/window_buffer.limits.toml", "signoff/window_buffer.power.toml"]
 design = "design.json"
 patience = 4
 
