@@ -229,9 +229,12 @@ module refill_path #(
     logic [7:0] plane_number;
     logic completes;
 
+    // Load the tail entry whenever the skid holds a beat, queued or not. An
+    // unqueued beat goes to an empty queue, so the entry is free, and the
+    // late head pop stays out of the clock gate's enable.
     clock_gate u_entry_gate (
       .clk(clk),
-      .enable(skid_to_queue && (queue_tail == 2'(e))),
+      .enable(skid_valid && (queue_tail == 2'(e))),
       .test_enable(scan_enable),
       .gated_clk(entry_clk)
     );
