@@ -69,7 +69,9 @@ handoff: $(FLOW_OUT)/6_final.gds
 own-checks: $(FLOW_OUT)/6_final.odb
 	FLOW_CHECK_DB=$(FLOW_OUT)/6_final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 	$(MAKE) clock_report
-	$(MAKE) scan-sim
+	TRACE_DB=$(FLOW_OUT)/6_final.odb TRACE_OUT=$(FLOW_OUT)/scan_chains_final.txt \
+	  openroad -no_init -no_splash -exit scripts/trace_scan_chains.tcl
+	$(MAKE) scan-sim SCAN_CHAINS=$(FLOW_OUT)/scan_chains_final.txt
 	$(MAKE) four-state
 	$(MAKE) netlist-bench
 
