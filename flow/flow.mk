@@ -19,17 +19,26 @@ FLOW_PLACE_DENSITY ?= 0.60
 export FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY
 
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
+OPENROAD_ROUTE ?= openroad -no_init -no_splash -exit -threads 8
+KLAYOUT ?= klayout
 YOSYS ?= yosys
 TIMED = /usr/bin/time -f '%e s, %M kB' -o $(FLOW_OUT)/$(1).time
 PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_OUT))/xdg openroad -no_init -no_splash -gui -exit flow/picture.tcl
 
-.PHONY: synth floorplan global_place place picture ir check_floorplan FORCE
+.PHONY: synth floorplan global_place place picture cts global_route route final gds route_picture
+.PHONY: ir check_floorplan clock_report power_sources FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 global_place: $(FLOW_OUT)/3_1_place_gp.odb
 place: $(FLOW_OUT)/3_place.odb
 picture: $(FLOW_OUT)/place.png
+cts: $(FLOW_OUT)/4_cts.odb
+global_route: $(FLOW_OUT)/5_1_grt.odb
+route: $(FLOW_OUT)/5_2_route.odb
+final: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
+route_picture: $(FLOW_OUT)/route.png
 
 # A stage reruns when the hash of its inputs and settings changes, never for a newer date alone.
 # Each .inputs file is rewritten only when its content differs.
@@ -74,6 +83,58 @@ $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.inputs
 $(FLOW_OUT)/place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl
 	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
 	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ $(PICTURE) > $(FLOW_OUT)/place_picture.log 2>&1
+
+# Clock trees, then setup and hold repair at both corners
+$(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/3_place.odb FORCE
+	$(call record_inputs,$< flow/cts.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.inputs
+	$(call TIMED,cts) $(OPENROAD) -log $(FLOW_OUT)/cts.log flow/cts.tcl > /dev/null
+
+# Global route and repair on its parasitics
+$(FLOW_OUT)/global_route.inputs: $(FLOW_OUT)/4_cts.odb FORCE
+	$(call record_inputs,$< flow/global_route.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+
+$(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.inputs
+	$(call TIMED,global_route) $(OPENROAD) -log $(FLOW_OUT)/global_route.log flow/global_route.tcl > /dev/null
+
+# Detailed route on 8 threads
+$(FLOW_OUT)/route.inputs: $(FLOW_OUT)/5_1_grt.odb FORCE
+	$(call record_inputs,$< flow/route.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.inputs
+	$(call TIMED,route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/route.log flow/route.tcl > /dev/null
+
+# Fill, final database, DEF, netlist and parasitics
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/5_2_route.odb FORCE
+	$(call record_inputs,$< flow/final.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.inputs
+	$(call TIMED,final) $(OPENROAD) -log $(FLOW_OUT)/final.log flow/final.tcl > /dev/null
+
+# GDS from the final DEF and the kit's cell layouts
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb flow/gds.py
+	$(call TIMED,gds) $(KLAYOUT) -zz -r flow/gds.py > $(FLOW_OUT)/gds.log 2>&1
+	@tail -1 $(FLOW_OUT)/gds.log
+
+$(FLOW_OUT)/route.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
+	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ FLOW_PICTURE_ROUTING=1 $(PICTURE) > $(FLOW_OUT)/route_picture.log 2>&1
+
+# Clock skew at the port registers, after the tree and on the final parasitics
+clock_report: $(FLOW_OUT)/4_cts.odb
+	FLOW_CLOCK_DB=$(FLOW_OUT)/4_cts.odb FLOW_CLOCK_REPORT=$(FLOW_OUT)/clock_report_cts.txt \
+	  $(OPENROAD) -log $(FLOW_OUT)/clock_report_cts.log scripts/clock_report.tcl > /dev/null
+	@cat $(FLOW_OUT)/clock_report_cts.txt
+	@if [ -f $(FLOW_OUT)/6_final.spef ]; then \
+	  FLOW_CLOCK_DB=$(FLOW_OUT)/6_final.odb FLOW_CLOCK_SPEF=$(FLOW_OUT)/6_final.spef FLOW_CLOCK_REPORT=$(FLOW_OUT)/clock_report_final.txt \
+	    $(OPENROAD) -log $(FLOW_OUT)/clock_report_final.log scripts/clock_report.tcl > /dev/null; \
+	  cat $(FLOW_OUT)/clock_report_final.txt; \
+	fi
+
+# Bump feed points for the IR check, from the final DEF
+power_sources: $(FLOW_OUT)/6_final.odb
+	$(PYTHON) scripts/power_sources.py --def $(FLOW_OUT)/6_final.def --out signoff/window_buffer.power.toml
 
 # Static IR drop estimate with default activity
 ir: $(FLOW_OUT)/3_place.odb

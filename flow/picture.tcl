@@ -21,6 +21,12 @@ gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 
+# Show the signal wiring of a routed block, with fill hidden
+if {[info exists ::env(FLOW_PICTURE_ROUTING)]} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Instances/Physical/Fill cell" visible false
+}
+
 # Write the die at about 800 pixels across
 # The area is given because a GUI that has never been shown has no window size to draw into.
 set die [[ord::get_db_block] getDieArea]

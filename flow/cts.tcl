@@ -1,0 +1,98 @@
+# Window buffer clock trees
+
+source flow/setup.tcl
+source flow/report.tcl
+set out $::env(FLOW_OUT)
+
+# Read the placement
+read_db $out/3_place.odb
+read_sdc constraints/window_buffer_flow.sdc
+apply_design_settings
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net, noting the scan flops on the same net
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before their registers.
+set sram_partners {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set pin [$inst findITerm clk]
+  set partners {}
+  foreach iterm [[$pin getNet] getITerms] {
+    set other [$iterm getInst]
+    if {[string match SDFH* [[$other getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend partners $other
+    }
+  }
+  if {[llength $partners] == 0} {
+    error "cts: no scan flop shares the clock net of [$inst getName]"
+  }
+  dict set sram_partners $inst $partners
+  $pin disconnect
+}
+puts "cts: [dict size $sram_partners] SRAM clock pins taken off the tree"
+
+# Build both trees
+# The trunk from the west pin to the core tree's root near the center gets the strongest buffer.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets
+
+# Hang each SRAM on the leaf net of the nearest flop that shared its clock net
+dict for {inst partners} $sram_partners {
+  lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+  set nearest {}
+  set best_distance inf
+  foreach flop $partners {
+    lassign [[$flop findITerm CLK] getAvgXY] found flop_x flop_y
+    set distance [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set nearest $flop
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  [$inst findITerm clk] connect $leaf
+  puts [format "cts: %s on %s, beside %s (%.1f um)" [$inst getName] [$leaf getName] [$nearest getName] \
+    [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
+}
+
+# Legalize the tree buffers
+detailed_placement
+
+# Time against the built tree, so that the port budgets count from the mean register arrival
+set ::clock_tree_built 1
+read_sdc constraints/window_buffer_flow.sdc
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Repair setup at the slow corner, where SLVT may replace LVT on critical paths
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
+# The clock gates see the clock about 140 ps before their registers, so the gating checks of the refill
+# buffer start this repair near -180 ps. Repair only the worst tenth of the failing endpoints here, to bound
+# the run time, and leave the rest to the repair at global route.
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_utilization 62 -verbose
+
+# Repair hold at the fast corner with LVT buffers
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# The default cap of 20% more buffers stops this repair before the SRAM inputs and shift paths are done.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 62 -verbose
+
+# Legalize the repairs
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Tie the supply pins of the new cells and check both grids
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report
+write_stage_report cts
+
+write_db $out/4_cts.odb

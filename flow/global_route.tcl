@@ -1,0 +1,52 @@
+# Window buffer global route
+
+source flow/setup.tcl
+source flow/report.tcl
+set out $::env(FLOW_OUT)
+
+# Read the clock trees
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/window_buffer_flow.sdc
+apply_design_settings
+
+# Route signals on M2 to M7 and clocks on M4 to M7, so that M8 and M9 carry power alone
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route, stopping on any overflow
+pin_access
+global_route -congestion_report_file $out/congestion_grt.rpt -verbose
+
+# Repair slew and capacitance on the routed estimate
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_grt_design.rpt
+
+# Repair setup at the slow corner, where SLVT may replace LVT on critical paths
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin 0 -repair_tns 25 -max_utilization 64 -verbose
+
+# Repair hold at the fast corner with LVT buffers
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 64 -verbose
+
+# Legalize and route the changed nets
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_grt_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Tie the supply pins of the new cells
+global_connect
+
+# Report
+# global_route stops with GRT-0118 on overflow, so a report is only written when there is none.
+write_stage_report global_route [list "global route overflow 0 (M2 to M7 signals, M4 to M7 clocks)"]
+
+write_db $out/5_1_grt.odb
