@@ -42,9 +42,9 @@ set_output_delay {*}$core_clock -max 470 [get_ports {refill_tready drain_tdata[*
 set_output_delay {*}$core_clock -min 0 [get_ports {refill_tready drain_tdata[*] drain_tvalid drain_tlast}]
 
 # Configuration ring, west edge
-set_input_delay {*}$ring_clock -max 4500 [get_ports {ring_in_data[*] ring_in_frame}]
+set_input_delay {*}$ring_clock -max 2000 [get_ports {ring_in_data[*] ring_in_frame}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
-set_output_delay {*}$ring_clock -max 4500 [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay {*}$ring_clock -max 2000 [get_ports {ring_out_data[*] ring_out_frame}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
 
 # Scan ports, west edge

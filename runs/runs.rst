@@ -38,3 +38,33 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - not run
      - 6,928
+   * - r05_first_clock_tree (run C)
+     - c9c11c7
+     - 10
+     - clock tree, 300 setup repairs
+     - -17.4
+     - -215
+     - -91.4 (not repaired)
+     - 0
+     - not run
+     - 7,626
+   * - r05_first_clock_tree (run C), global route
+     - c9c11c7
+     - 10
+     - global route, 300 setup repairs
+     - -39.3
+     - -1,571
+     - -103.2 (not repaired)
+     - 0
+     - not run
+     - 7,631
+   * - r06_first_full_pass
+     - 8b21798 (RTL), ad5343f (route, final, GDS)
+     - 10
+     - GDS and a whole sign-off run (FAIL, 24 of 29 checks pass)
+     - -198 (extracted)
+     - -21,726
+     - -215 (extracted)
+     - 0
+     - 0
+     - 7,647

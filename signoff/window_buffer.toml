@@ -66,15 +66,16 @@ modes = ["shift"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# The ring clock runs at 5 ns in shift mode, so the ring ports get the scan ports' 2 ns there.
 [[timing.port]]
 name = ["ring_in_*"]
 modes = ["shift"]
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["ring_out_*"]
 modes = ["shift"]
-output_ns = [0.0, 4.5]
+output_ns = [0.0, 2.0]
 
 # Crossings between clk and ring_clk
 [[crossing]]
