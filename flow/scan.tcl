@@ -34,7 +34,7 @@ proc swap_scan_flops {} {
 }
 
 # Order one band of flops from the west end out along its lower half and back along its upper half
-proc order_band {flops} {
+proc order_by_location {flops} {
   set ys [lsort -real [lmap flop $flops { lindex [$flop getLocation] 1 }]]
   set middle [lindex $ys [expr {[llength $ys] / 2}]]
   set outward {}
@@ -53,6 +53,28 @@ proc order_band {flops} {
   }
   foreach entry [lsort -real -decreasing -index 0 $back] {
     lappend order [lindex $entry 1]
+  }
+  return $order
+}
+
+# Order a band's flops so that flops behind one clock gate follow each other, the groups from west to east
+# Neighbours on a chain then share a clock branch, and shift paths need few hold buffers once the tree is built.
+proc order_band {flops} {
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set placed {}
+  dict for {clock members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [lindex [$flop getLocation] 0]}]
+    }
+    lappend placed [list [expr {$sum / [llength $members]}] $members]
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 $placed] {
+    lappend order {*}[order_by_location [lindex $entry 1]]
   }
   return $order
 }
