@@ -5,7 +5,7 @@ The same RTL as the current one (commit c9c11c7, with the refill entry fix)
 was taken through the whole flow with every repair in place: the repairs
 after the clock tree and at global route, the scan chains ordered so that
 flops behind one clock gate follow each other, and hold repair given room
-for 40% more buffers. This is the flow of commit 6fd4c1f and later
+for 40% more buffers. This is the flow as committed with this record
 (``make global_route``, 4 threads). The run stopped at global route when the
 session ended, so there is no routed database of it yet.
 
