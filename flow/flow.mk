@@ -123,13 +123,14 @@ $(FLOW_OUT)/route.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
 
 # Clock skew at the port registers, after the tree and on the final parasitics
 clock_report: $(FLOW_OUT)/4_cts.odb
+	@rm -f $(FLOW_OUT)/clock_report_cts.txt $(FLOW_OUT)/clock_report_final.txt
 	FLOW_CLOCK_DB=$(FLOW_OUT)/4_cts.odb FLOW_CLOCK_REPORT=$(FLOW_OUT)/clock_report_cts.txt \
-	  $(OPENROAD) -log $(FLOW_OUT)/clock_report_cts.log scripts/clock_report.tcl > /dev/null
-	@cat $(FLOW_OUT)/clock_report_cts.txt
+	  $(OPENROAD) -log $(FLOW_OUT)/clock_report_cts.log scripts/clock_report.tcl > /dev/null; \
+	  status=$$?; cat $(FLOW_OUT)/clock_report_cts.txt; exit $$status
 	@if [ -f $(FLOW_OUT)/6_final.spef ]; then \
 	  FLOW_CLOCK_DB=$(FLOW_OUT)/6_final.odb FLOW_CLOCK_SPEF=$(FLOW_OUT)/6_final.spef FLOW_CLOCK_REPORT=$(FLOW_OUT)/clock_report_final.txt \
 	    $(OPENROAD) -log $(FLOW_OUT)/clock_report_final.log scripts/clock_report.tcl > /dev/null; \
-	  cat $(FLOW_OUT)/clock_report_final.txt; \
+	  status=$$?; cat $(FLOW_OUT)/clock_report_final.txt; exit $$status; \
 	fi
 
 # Bump feed points for the IR check, from the final DEF
