@@ -121,17 +121,20 @@ $(FLOW_OUT)/route.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
 	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
 	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ FLOW_PICTURE_ROUTING=1 $(PICTURE) > $(FLOW_OUT)/route_picture.log 2>&1
 
-# Clock skew at the port registers, after the tree and on the final parasitics
+# Clock skew at the port registers, judged on the final parasitics once they exist, else after the tree
 clock_report: $(FLOW_OUT)/4_cts.odb
 	@rm -f $(FLOW_OUT)/clock_report_cts.txt $(FLOW_OUT)/clock_report_final.txt
+	@status=0; \
 	FLOW_CLOCK_DB=$(FLOW_OUT)/4_cts.odb FLOW_CLOCK_REPORT=$(FLOW_OUT)/clock_report_cts.txt \
-	  $(OPENROAD) -log $(FLOW_OUT)/clock_report_cts.log scripts/clock_report.tcl > /dev/null; \
-	  status=$$?; cat $(FLOW_OUT)/clock_report_cts.txt; exit $$status
-	@if [ -f $(FLOW_OUT)/6_final.spef ]; then \
+	  $(OPENROAD) -log $(FLOW_OUT)/clock_report_cts.log scripts/clock_report.tcl > /dev/null || status=1; \
+	cat $(FLOW_OUT)/clock_report_cts.txt; \
+	if [ -f $(FLOW_OUT)/6_final.spef ]; then \
+	  status=0; \
 	  FLOW_CLOCK_DB=$(FLOW_OUT)/6_final.odb FLOW_CLOCK_SPEF=$(FLOW_OUT)/6_final.spef FLOW_CLOCK_REPORT=$(FLOW_OUT)/clock_report_final.txt \
-	    $(OPENROAD) -log $(FLOW_OUT)/clock_report_final.log scripts/clock_report.tcl > /dev/null; \
-	  status=$$?; cat $(FLOW_OUT)/clock_report_final.txt; exit $$status; \
-	fi
+	    $(OPENROAD) -log $(FLOW_OUT)/clock_report_final.log scripts/clock_report.tcl > /dev/null || status=1; \
+	  cat $(FLOW_OUT)/clock_report_final.txt; \
+	fi; \
+	exit $$status
 
 # Bump feed points for the IR check, from the final DEF
 power_sources: $(FLOW_OUT)/6_final.odb

@@ -68,3 +68,13 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - 0
      - 7,647
+   * - r08_repaired_route
+     - c9c11c7 (RTL), ddfa786 (flow)
+     - 10
+     - GDS; sign-off subsets (slack, clocks, electrical fail)
+     - -8.4 (extracted)
+     - -22.3
+     - -5.0 (extracted)
+     - 0
+     - 0
+     - 8,712

@@ -24,6 +24,31 @@ proc overlaps {box x1 y1 x2 y2} {
   return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
 }
 
+# List a routed wire as segments {level x1 y1 x2 y2}, each via as a point on both its layers
+proc wire_segments {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set previous {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [expr {$opcode == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {[llength $previous]} {
+        lappend segments [concat [[$decoder getLayer] getRoutingLevel] $previous $point]
+      }
+      set previous $point
+    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA] && [llength $previous]} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        lappend segments [concat [$layer getRoutingLevel] $previous $previous]
+      }
+    }
+  }
+  return $segments
+}
+
 # Follow a net back through buffers, inverters and clock gates to its source pin or port
 proc source_of {net} {
   while {$net ne "NULL"} {
@@ -309,9 +334,9 @@ if {[llength $found] == 1} {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {![$shape isVia] && [$layer getRoutingLevel] <= 4 && [$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+    foreach segment [wire_segments $wire] {
+      lassign $segment level ax ay bx by
+      if {$level <= 4 && min($ax, $bx) < $x2 && max($ax, $bx) > $x1 && min($ay, $by) < $y2 && max($ay, $by) > $y1} {
         incr signal_shapes
       }
     }
@@ -420,8 +445,8 @@ foreach net [$block getNets] {
   set supply [expr {[$net getSigType] in {POWER GROUND}}]
   set wire [$net getWire]
   if {$wire ne "NULL" && !$supply} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+    foreach segment [wire_segments $wire] {
+      if {[lindex $segment 0] > 7} {
         incr high_signal
       }
     }
