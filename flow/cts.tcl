@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
+source flow/clock.tcl
 set out $::env(FLOW_OUT)
 
 # Read the placement
@@ -61,6 +62,12 @@ dict for {inst partners} $sram_partners {
 # Legalize the tree buffers
 detailed_placement
 
+# Strengthen the clock drivers whose sinks see a slow clock edge
+# Sign-off bars clock pins above 60 ps at the typical corner; 80 ps at the slow corner stays below that.
+estimate_parasitics -placement
+repair_clock_slew 80
+detailed_placement
+
 # Time against the built tree, so that the port budgets count from the mean register arrival
 set ::clock_tree_built 1
 read_sdc constraints/window_buffer_flow.sdc
@@ -76,10 +83,10 @@ set_dont_use $dont_use_cells
 # the run time, and leave the rest to the repair at global route.
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_utilization 62 -verbose
 
-# Repair hold at the fast corner with LVT buffers
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+# Repair hold at the fast corner with LVT buffers and delay cells, with 10 ps more at the SRAM inputs
 # The default cap of 20% more buffers stops this repair before the SRAM inputs and shift paths are done.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 62 -verbose
+add_sram_hold_margin 10
+repair_hold 5 62
 
 # Legalize the repairs
 detailed_placement

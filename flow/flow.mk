@@ -25,7 +25,7 @@ YOSYS ?= yosys
 TIMED = /usr/bin/time -f '%e s, %M kB' -o $(FLOW_OUT)/$(1).time
 PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_OUT))/xdg openroad -no_init -no_splash -gui -exit flow/picture.tcl
 
-.PHONY: synth floorplan global_place place picture cts global_route route final gds route_picture
+.PHONY: synth floorplan global_place place picture cts global_route route eco final gds route_picture
 .PHONY: ir check_floorplan clock_report power_sources FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -36,6 +36,7 @@ picture: $(FLOW_OUT)/place.png
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 route_picture: $(FLOW_OUT)/route.png
@@ -86,14 +87,14 @@ $(FLOW_OUT)/place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl
 
 # Clock trees, then setup and hold repair at both corners
 $(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/3_place.odb FORCE
-	$(call record_inputs,$< flow/cts.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/cts.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.inputs
 	$(call TIMED,cts) $(OPENROAD) -log $(FLOW_OUT)/cts.log flow/cts.tcl > /dev/null
 
 # Global route and repair on its parasitics
 $(FLOW_OUT)/global_route.inputs: $(FLOW_OUT)/4_cts.odb FORCE
-	$(call record_inputs,$< flow/global_route.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/global_route.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.inputs
 	$(call TIMED,global_route) $(OPENROAD) -log $(FLOW_OUT)/global_route.log flow/global_route.tcl > /dev/null
@@ -105,8 +106,15 @@ $(FLOW_OUT)/route.inputs: $(FLOW_OUT)/5_1_grt.odb FORCE
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.inputs
 	$(call TIMED,route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/route.log flow/route.tcl > /dev/null
 
+# ECO on the routed database: clock slew, setup and hold on extracted parasitics, then an incremental route
+$(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/5_2_route.odb FORCE
+	$(call record_inputs,$< flow/eco.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.inputs
+	$(call TIMED,eco) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/eco.log flow/eco.tcl > /dev/null
+
 # Fill, final database, DEF, netlist and parasitics
-$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/5_2_route.odb FORCE
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/5_3_eco.odb FORCE
 	$(call record_inputs,$< flow/final.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.inputs

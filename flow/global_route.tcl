@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
+source flow/clock.tcl
 set out $::env(FLOW_OUT)
 
 # Read the clock trees
@@ -18,8 +19,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_report_file $out/congestion_grt.rpt -verbose
 
-# Repair slew and capacitance on the routed estimate
+# Repair slew and capacitance on the routed estimate, clock drivers included
 estimate_parasitics -global_routing
+repair_clock_slew 80
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -29,11 +31,12 @@ global_route -end_incremental -congestion_report_file $out/congestion_grt_design
 estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 0 -repair_tns 25 -max_utilization 64 -verbose
+# A margin of 8 ps covers what detailed routing cost the last run (r08: -0.6 ps at global route, -8.4 ps extracted).
+repair_timing -setup -setup_margin 8 -repair_tns 25 -max_utilization 64 -verbose
 
-# Repair hold at the fast corner with LVT buffers
-set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 64 -verbose
+# Repair hold at the fast corner with LVT buffers and delay cells, with 10 ps more at the SRAM inputs
+add_sram_hold_margin 10
+repair_hold 5 64
 
 # Legalize and route the changed nets
 global_route -start_incremental

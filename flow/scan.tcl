@@ -141,6 +141,18 @@ proc remove_dead_driver {net} {
   }
 }
 
+# A place inside the core next to a pin, for the buffer that meets it; detailed placement legalizes it
+proc beside_pin {bterm} {
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    error "scan: [$bterm getName] has no placed pin"
+  }
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+  return [list $x $y]
+}
+
 # Stitch 16 chains by location: 15 bands of core flops and one chain of ring flops
 proc stitch_scan_chains {chain_file} {
   set block [ord::get_db_block]
@@ -169,6 +181,7 @@ proc stitch_scan_chains {chain_file} {
   }
   lappend chains [order_band [dict keys $ring_flops]]
 
+  set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set handle [open $chain_file w]
   puts $handle "# chain clock scan_in scan_out length; then one flop per line from scan_in to scan_out; every stage inverts (QN)"
   for {set index 0} {$index < 16} {incr index} {
@@ -180,13 +193,21 @@ proc stitch_scan_chains {chain_file} {
     }
     set order [concat [lreplace $order $back $back] [list [lindex $order $back]]]
 
-    # Connect scan_in, the flops and scan_out
+    # Connect scan_in through a buffer beside its pin, as every other input meets a buffer
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set net [$scan_in getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in\[$index\]"]
       $scan_in connect $net
     }
+    set buffer [odb::dbInst_create $block $scan_buffer scan_in_buffer_$index]
+    $buffer setLocation {*}[beside_pin $scan_in]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_in_buffered_$index]
+    [$buffer findITerm Y] connect $net
+
+    # Connect the flops
     foreach flop $order {
       [$flop findITerm SI] connect $net
       set net [[$flop findITerm QN] getNet]
@@ -195,6 +216,13 @@ proc stitch_scan_chains {chain_file} {
         [$flop findITerm QN] connect $net
       }
     }
+    # Connect scan_out through a buffer beside its pin
+    set buffer [odb::dbInst_create $block $scan_buffer scan_out_buffer_$index]
+    $buffer setLocation {*}[beside_pin [$block findBTerm "scan_out\[$index\]"]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_out_buffered_$index]
+    [$buffer findITerm Y] connect $net
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect

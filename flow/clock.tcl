@@ -1,0 +1,112 @@
+# Window buffer clock and hold repair helpers, sourced by the tree, global route and ECO stages
+
+# Drive strengths that a clock driver may step up through, weakest first
+set clock_driver_steps {
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+   ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+}
+
+# The next stronger cell of a clock driver, or "" at the top of its steps
+proc stronger_clock_driver {master} {
+  foreach steps $::clock_driver_steps {
+    set index [lsearch -exact $steps $master]
+    if {$index >= 0} {
+      return [lindex $steps [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+# Clock pins of registers, clock gates and SRAMs, with the driver of each one's net
+proc clock_sink_drivers {} {
+  set block [ord::get_db_block]
+  set drivers [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} {
+      set pin_name CLK
+    } elseif {$master eq $::sram_master} {
+      set pin_name clk
+    } else {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    dict lappend drivers $driver "[$inst getName]/$pin_name"
+  }
+  return $drivers
+}
+
+# Upsize each clock driver whose sinks see a slew above limit_ps at the slow corner.
+# Sign-off judges the clock pins at the typical corner, where slews are lower.
+# Returns the number of drivers resized; the caller legalizes the placement.
+proc repair_clock_slew {limit_ps {passes 4}} {
+  set resized 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set changed 0
+    set worst 0.0
+    dict for {driver sinks} [clock_sink_drivers] {
+      set slew 0.0
+      foreach sink $sinks {
+        set pin [get_pins $sink]
+        set pin_slew [get_property $pin slew_max]
+        if {$pin_slew > $slew} {
+          set slew $pin_slew
+        }
+      }
+      if {$slew > $worst} {
+        set worst $slew
+      }
+      if {$slew <= $limit_ps} continue
+      set master [[$driver getMaster] getName]
+      set stronger [stronger_clock_driver $master]
+      if {$stronger eq ""} {
+        puts [format "clock slew: %s (%s) drives %.1f ps and has no stronger step" [$driver getName] $master $slew]
+        continue
+      }
+      replace_cell [$driver getName] $stronger
+      puts [format "clock slew: %s %s -> %s, %.1f ps at %d sinks" [$driver getName] $master $stronger $slew [llength $sinks]]
+      incr changed
+    }
+    puts [format "clock slew: pass %d, worst sink slew %.1f ps, %d drivers resized" $pass $worst $changed]
+    incr resized $changed
+    if {$changed == 0} break
+  }
+  return $resized
+}
+
+# Extra hold margin at the SRAM inputs, for the flow's repair sessions only
+# The SRAM's hold check rests on its typical-only view, and after routing sign-off read these inputs about
+# 10 ps worse than the flow's own estimate. A hold uncertainty on the SRAM clock pins asks the repair
+# for that much more there without adding buffers anywhere else. Sign-off's SDC does not carry it.
+proc add_sram_hold_margin {margin_ps} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::sram_master} {
+      lappend pins "[$inst getName]/clk"
+    }
+  }
+  set_clock_uncertainty -hold [expr {8 + $margin_ps}] [get_pins $pins]
+  puts "hold margin: [llength $pins] SRAM clock pins hold against [expr {8 + $margin_ps}] ps of uncertainty"
+}
+
+# Repair hold at the fast corner with LVT buffers and the kit's delay cells
+# The delay cells (HB*xp67) carry more delay per area than a buffer; the platform bars every *xp* cell,
+# so they are freed here for hold repair alone.
+proc repair_hold {margin_ps max_utilization} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $margin_ps -max_buffer_percent 40 -max_utilization $max_utilization -verbose
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+}

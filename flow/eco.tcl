@@ -1,0 +1,119 @@
+# Window buffer ECO on the routed database
+#
+# Closes what detailed routing left open, on extracted parasitics: clock drivers whose sinks see a slow
+# edge, setup at the slow corner and hold at the fast one (with the SRAM inputs' extra margin). Cells that
+# the repair does not touch stay where they are; new and resized cells are legalized around them, the nets
+# whose pins changed or moved lose their wires, and the router connects them again.
+
+source flow/setup.tcl
+source flow/report.tcl
+source flow/clock.tcl
+set out $::env(FLOW_OUT)
+
+# Read the routed design
+read_db $out/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/window_buffer_flow.sdc
+apply_design_settings
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set block [ord::get_db_block]
+
+# Time on extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_3_eco_before.spef
+read_spef -corner slow $out/5_3_eco_before.spef
+read_spef -corner fast $out/5_3_eco_before.spef
+set before [format "before the ECO: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] \
+  [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+puts "eco: $before"
+
+# Note every cell's master, place and status, and lock the placed ones
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Global routing state for the incremental reroute
+pin_access
+global_route -start_incremental
+
+# Repairs
+repair_clock_slew 80
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use_cells
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 68 -verbose
+add_sram_hold_margin 10
+repair_hold 4 68
+
+# Free the new and resized cells, legalize them around the rest, and lock nothing afterwards
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    lappend touched $inst
+    $inst setPlacementStatus PLACED
+  } elseif {[lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+    lappend touched $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name]} {
+    set old_status [lindex [dict get $start $name] 2]
+    if {[$inst getPlacementStatus] eq "LOCKED" && $old_status eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+    if {[$inst getLocation] ne [lindex [dict get $start $name] 1] && [lsearch -exact $touched $inst] < 0} {
+      error "eco: [$inst getName] moved, though it was neither new nor resized"
+    }
+  }
+}
+set removed 0
+dict for {name record} $start {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+# Drop the wires of every net on a new, resized or moved cell, and route them again
+set nets [dict create]
+foreach inst $touched {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+puts "eco: [llength $touched] cells new or resized, $removed removed, [dict size $nets] nets rerouted"
+
+set_thread_count 8
+detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+write_db $out/5_3_eco.odb
+
+# Time the result on fresh parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_3_eco.spef
+read_spef -corner slow $out/5_3_eco.spef
+read_spef -corner fast $out/5_3_eco.spef
+write_stage_report eco [list $before \
+  "[llength $touched] cells new or resized, $removed removed, [dict size $nets] nets rerouted" \
+  "detailed route: $violations violations (build/flow/eco_drc.rpt)" \
+  "timing from extracted parasitics (OpenRCX, the platform's rules)"]
