@@ -59,7 +59,10 @@ proc repair_clock_slew {limit_ps {passes 4}} {
     dict for {driver sinks} [clock_sink_drivers] {
       set slew 0.0
       foreach sink $sinks {
-        set pin [get_pins $sink]
+        set pin [get_pins -quiet $sink]
+        if {[llength $pin] != 1} {
+          error "clock slew: no pin $sink"
+        }
         set pin_slew [get_property $pin slew_max]
         if {$pin_slew > $slew} {
           set slew $pin_slew
@@ -91,14 +94,20 @@ proc repair_clock_slew {limit_ps {passes 4}} {
 # 10 ps worse than the flow's own estimate. A hold uncertainty on the SRAM clock pins asks the repair
 # for that much more there without adding buffers anywhere else. Sign-off's SDC does not carry it.
 proc add_sram_hold_margin {margin_ps} {
-  set pins {}
+  set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $::sram_master} {
-      lappend pins "[$inst getName]/clk"
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    set pin [get_pins -quiet "[$inst getName]/clk"]
+    if {[llength $pin] != 1} {
+      error "hold margin: no clock pin found on [$inst getName]"
     }
+    set_clock_uncertainty -hold [expr {8 + $margin_ps}] $pin
+    incr count
   }
-  set_clock_uncertainty -hold [expr {8 + $margin_ps}] [get_pins $pins]
-  puts "hold margin: [llength $pins] SRAM clock pins hold against [expr {8 + $margin_ps}] ps of uncertainty"
+  if {$count == 0} {
+    error "hold margin: no SRAM found"
+  }
+  puts "hold margin: $count SRAM clock pins hold against [expr {8 + $margin_ps}] ps of uncertainty"
 }
 
 # Repair hold at the fast corner with LVT buffers and the kit's delay cells
