@@ -29,12 +29,30 @@ set before [format "before the ECO: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f
   [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
 puts "eco: $before"
 
-# Note every cell's master, place and status, and lock the placed ones
+# The pins on a net, as one sorted list
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Note every cell's master, place and status and every signal net's pins, and lock the placed cells
 set start [dict create]
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+  }
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_nets [$net getName] [net_pins $net]
   }
 }
 
@@ -83,8 +101,16 @@ dict for {name record} $start {
   }
 }
 
-# Drop the wires of every net on a new, resized or moved cell, and route them again
+# Drop the wires of every net that is new, whose pins changed, or that meets a new or resized cell,
+# and route them again
 set nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]} {
+    dict set nets $name $net
+  }
+}
 foreach inst $touched {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
