@@ -48,6 +48,40 @@ proc clock_sink_drivers {} {
   return $drivers
 }
 
+# Put a clock buffer at the centre of the sinks of one driver that see a slew above limit_ps
+# The tree builder leaves a few registers on long branch nets (run r09 after the tree: a register 63 um
+# from a BUFx24, and four registers 80 um from another), where no driver is strong enough.
+proc buffer_slow_clock_sinks {driver sinks limit_ps} {
+  set block [ord::get_db_block]
+  set net [[$driver findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    set net [[$driver findITerm GCLK] getNet]
+  }
+  set slow {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    set pin [get_pins -quiet $sink]
+    if {[get_property $pin slew_max] <= $limit_ps} continue
+    lappend slow $pin
+    lassign [[$block findITerm $sink] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $slow]
+  if {$count == 0} {
+    return
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {$sum_x / $count / $dbu}]
+  set y [expr {$sum_y / $count / $dbu}]
+  set name "clock_slew_buffer_[incr ::clock_slew_buffers]"
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -quiet [$net getName]] -load_pins $slow \
+    -location [list $x $y] -buffer_name $name -net_name "${name}_net"
+  puts [format "clock slew: %s drives %d slow sinks of %s at (%.1f, %.1f)" $name $count [$driver getName] $x $y]
+}
+set clock_slew_buffers 0
+
 # Upsize each clock driver whose sinks see a slew above limit_ps at the slow corner.
 # Sign-off judges the clock pins at the typical corner, where slews are lower.
 # Returns the number of drivers resized; the caller legalizes the placement.
@@ -75,7 +109,9 @@ proc repair_clock_slew {limit_ps {passes 4}} {
       set master [[$driver getMaster] getName]
       set stronger [stronger_clock_driver $master]
       if {$stronger eq ""} {
-        puts [format "clock slew: %s (%s) drives %.1f ps and has no stronger step" [$driver getName] $master $slew]
+        # The wire, not the driver, limits the edge: give the slow sinks a buffer of their own
+        buffer_slow_clock_sinks $driver $sinks $limit_ps
+        incr changed
         continue
       }
       replace_cell [$driver getName] $stronger
