@@ -57,27 +57,42 @@ proc buffer_slow_clock_sinks {driver sinks limit_ps} {
   if {$net eq "NULL"} {
     set net [[$driver findITerm GCLK] getNet]
   }
-  set slow {}
+  set slow_terms {}
   set sum_x 0.0
   set sum_y 0.0
   foreach sink $sinks {
     set pin [get_pins -quiet $sink]
     if {[get_property $pin slew_max] <= $limit_ps} continue
-    lappend slow $pin
-    lassign [[$block findITerm $sink] getAvgXY] found x y
+    set iterm [$block findITerm $sink]
+    lappend slow_terms $iterm
+    lassign [$iterm getAvgXY] found x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
   }
-  set count [llength $slow]
+  set count [llength $slow_terms]
   if {$count == 0} {
     return
   }
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {$sum_x / $count / $dbu}]
   set y [expr {$sum_y / $count / $dbu}]
+  # Built in the database: the resizer's insert_buffer crashed on a single load once the global router's
+  # incremental mode was on (Signal 8 in dpl::Opendp::pointOffMacro, ECO trial on run r09's global route).
   set name "clock_slew_buffer_[incr ::clock_slew_buffers]"
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets -quiet [$net getName]] -load_pins $slow \
-    -location [list $x $y] -buffer_name $name -net_name "${name}_net"
+  while {[$block findInst $name] ne "NULL"} {
+    set name "clock_slew_buffer_[incr ::clock_slew_buffers]"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+  $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  $buffered setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach sink $slow_terms {
+    $sink disconnect
+    $sink connect $buffered
+  }
   puts [format "clock slew: %s drives %d slow sinks of %s at (%.1f, %.1f)" $name $count [$driver getName] $x $y]
 }
 set clock_slew_buffers 0

@@ -60,13 +60,15 @@ foreach net [$block getNets] {
 pin_access
 global_route -start_incremental
 
-# Repairs
-repair_clock_slew 80
+# Repairs: setup, hold, then the clock drivers
+# The clock repair comes last: its database edits leave the parasitics unusable for a later repair in
+# this session (EST-0104 in a trial on run r09's global route).
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 68 -verbose
 add_sram_hold_margin 10
 repair_hold 4 68
+repair_clock_slew 80
 
 # Free the new and resized cells, legalize them around the rest, and lock nothing afterwards
 set touched {}

@@ -21,7 +21,6 @@ global_route -congestion_report_file $out/congestion_grt.rpt -verbose
 
 # Repair slew and capacitance on the routed estimate, clock drivers included
 estimate_parasitics -global_routing
-repair_clock_slew 80
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -37,6 +36,11 @@ repair_timing -setup -setup_margin 8 -repair_tns 25 -max_utilization 64 -verbose
 # Repair hold at the fast corner with LVT buffers and delay cells, with 10 ps more at the SRAM inputs
 add_sram_hold_margin 10
 repair_hold 5 64
+
+# Strengthen or buffer the clock drivers whose sinks see a slow clock edge
+# This comes last: its database edits leave the parasitics estimate unusable for a later repair in this
+# session (EST-0104 in the ECO trial on run r09's global route).
+repair_clock_slew 80
 
 # Legalize and route the changed nets
 global_route -start_incremental
