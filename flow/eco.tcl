@@ -3,7 +3,8 @@
 # Closes what detailed routing left open, on extracted parasitics: clock drivers whose sinks see a slow
 # edge, setup at the slow corner and hold at the fast one (with the SRAM inputs' extra margin). Cells that
 # the repair does not touch stay where they are; new and resized cells are legalized around them, the nets
-# whose pins changed or moved lose their wires, and the router connects them again.
+# whose pins changed are routed globally again, and the design is written with its guides and no signal
+# wires for a whole detailed route (flow/eco_route.tcl).
 
 source flow/setup.tcl
 source flow/report.tcl
@@ -103,8 +104,7 @@ dict for {name record} $start {
   }
 }
 
-# Drop the wires of every net that is new, whose pins changed, or that meets a new or resized cell,
-# and route them again
+# Count the nets that the ECO changed: new, with other pins, or on a new or resized cell
 set nets [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -121,27 +121,23 @@ foreach inst $touched {
     }
   }
 }
-dict for {name net} $nets {
+global_connect
+global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
+set summary "[llength $touched] cells new or resized, $removed removed, [dict size $nets] nets changed"
+puts "eco: $summary"
+
+# Drop every signal wire and keep the global route's guides for a whole detailed route in a session of
+# its own. Rerouting only the changed nets in this session stopped with a segmentation fault 12 minutes
+# into detailed_route (run r09, 32.9 GB); a whole route from guides is the route stage's proven path.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_connect
-global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
-puts "eco: [llength $touched] cells new or resized, $removed removed, [dict size $nets] nets rerouted"
-
-set_thread_count 8
-detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-write_db $out/5_3_eco.odb
-
-# Time the result on fresh parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/5_3_eco.spef
-read_spef -corner slow $out/5_3_eco.spef
-read_spef -corner fast $out/5_3_eco.spef
-write_stage_report eco [list $before \
-  "[llength $touched] cells new or resized, $removed removed, [dict size $nets] nets rerouted" \
-  "detailed route: $violations violations (build/flow/eco_drc.rpt)" \
-  "timing from extracted parasitics (OpenRCX, the platform's rules)"]
+write_db $out/5_3_eco_grt.odb
+set handle [open $out/eco_summary.txt w]
+puts $handle $before
+puts $handle $summary
+close $handle

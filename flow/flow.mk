@@ -110,8 +110,15 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.inputs
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/5_2_route.odb FORCE
 	$(call record_inputs,$< flow/eco.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
-$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.inputs
-	$(call TIMED,eco) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/eco.log flow/eco.tcl > /dev/null
+$(FLOW_OUT)/5_3_eco_grt.odb: $(FLOW_OUT)/eco.inputs
+	$(call TIMED,eco) $(OPENROAD) -log $(FLOW_OUT)/eco.log flow/eco.tcl > /dev/null
+
+# Whole detailed route of the repaired design on 8 threads
+$(FLOW_OUT)/eco_route.inputs: $(FLOW_OUT)/5_3_eco_grt.odb FORCE
+	$(call record_inputs,$< $(FLOW_OUT)/eco_summary.txt flow/eco_route.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+
+$(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco_route.inputs
+	$(call TIMED,eco_route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/eco_route.log flow/eco_route.tcl > /dev/null
 
 # Fill, final database, DEF, netlist and parasitics
 $(FLOW_OUT)/final.inputs: $(FLOW_OUT)/5_3_eco.odb FORCE

@@ -1,0 +1,46 @@
+# Window buffer detailed route after the ECO
+
+source flow/setup.tcl
+source flow/report.tcl
+set out $::env(FLOW_OUT)
+
+# Read the repaired design with its guides and no signal wires
+read_db $out/5_3_eco_grt.odb
+set ::clock_tree_built 1
+read_sdc constraints/window_buffer_flow.sdc
+apply_design_settings
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Every signal net with two pins or more needs its guides
+set unguided 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "eco route: $unguided signal nets have no global route guides"
+}
+
+# Route on 8 threads, within the layers set above
+set_thread_count 8
+detailed_route -output_drc $out/eco_drc.rpt -output_maze $out/eco_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+
+# Save before extraction, which drops the router's patches
+write_db $out/5_3_eco.odb
+
+# Extract and time both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_3_eco.spef
+read_spef -corner slow $out/5_3_eco.spef
+read_spef -corner fast $out/5_3_eco.spef
+
+# Report
+set summary [split [string trim [exec cat $out/eco_summary.txt]] "\n"]
+write_stage_report eco [list {*}$summary \
+  "detailed route: $violations violations (build/flow/eco_drc.rpt)" \
+  "timing from extracted parasitics (OpenRCX, the platform's rules)"]
