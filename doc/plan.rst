@@ -401,38 +401,3 @@ with M8 and M9 straps over the SRAM columns too. It is fed on M9 at bump
 sites, each rail's bumps 50 um apart and the VDD and VSS grids offset by
 25 um, each bump given as several source points on the straps under a 16 um
 pad. Each SRAM is taken as 3.5 mW at full rate, which is an estimate.
-
-RTL freeze
-----------
-
-The RTL is frozen at commit c9c11c7 ("Keep the head pop out of the refill
-entries' clock gate enables"), the last change to ``rtl/``. The freeze was
-declared after the full pass of run r09 had taken that RTL through routing,
-the ECO round, the GDS and a whole sign-off run (its record in ``runs/``).
-
-The die outline that the 46% starting utilization gave with 10 banks is
-fixed from the freeze on:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Die
-     - 237.60 x 198.72 um, 47,215.9 um2
-   * - Core
-     - 233.28 x 194.40 um, 45,349.6 um2, inside a 2.16 um margin
-   * - Utilization
-     - 46.2% with the taps after floorplan; 46.8% placed and 49.4% at global route in run r09
-
-Coverage of lines and branches (at least 90%) runs in ``make ci`` from the
-freeze on. A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit message.
-
-One change stands ready for such a reason. The clock gates see the clock
-140 to 200 ps ahead of their registers, and the enables of the refill head
-gate and of the wings' request gates come from the arbiters' grants in the
-same cycle, so their gating checks are the worst paths before repair (run
-r09 after the tree: -134.7 ps at ``u_refill_path.u_head_gate``). The repairs
-close them, at the cost of SLVT cells and hold buffers on the grant paths;
-registering those enables one cycle earlier would remove the cause.
