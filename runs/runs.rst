@@ -78,3 +78,13 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - 0
      - 8,712
+   * - r09_clean_rebuild
+     - c9c11c7 (RTL), 605f7bc to 3a18426 (flow)
+     - 10
+     - GDS and a whole sign-off run (FAIL on stale pending rows; open: clock slew, rtl)
+     - +6.0 (extracted; sign-off +6.0)
+     - 0
+     - +3.6 (extracted; sign-off +3.6)
+     - 0
+     - 0
+     - 8,197
