@@ -149,6 +149,11 @@ beat data bits. A trial with those 205 registers under ``[[retimed]]``
 check's random cycles, since the sequencer stays idle without a ring commit.
 The list was taken out again. Synthesis has to keep those registers.
 
+With the stale rows taken out of ``signoff/pending``, a second whole run on
+the same database with ``--record`` ended ``SIGNOFF OPEN``: 26 checks
+passed, rtl and clocks open, and record not applicable while recording. It
+wrote ``runs/signoff.csv``.
+
 Worst paths, sign-off's own reports
 -----------------------------------
 
