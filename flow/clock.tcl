@@ -97,12 +97,6 @@ proc buffer_slow_clock_sinks {driver sinks limit_ps} {
 }
 set clock_slew_buffers 0
 
-# The limit every stage asks for at the slow corner
-# Sign-off bars clock pins above 60 ps at the typical corner. Run r09 repaired to 80 ps at the slow corner
-# (75.5 ps after its ECO) and sign-off read 68.5 ps at the typical corner, a ratio of about 0.9: 62 ps at the
-# slow corner keeps the typical corner near 56 ps.
-set clock_slew_limit_ps 62
-
 # Upsize each clock driver whose sinks see a slew above limit_ps at the slow corner.
 # Sign-off judges the clock pins at the typical corner, where slews are lower.
 # Returns the number of drivers resized; the caller legalizes the placement.

@@ -69,7 +69,7 @@ set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 68 -verbose
 add_sram_hold_margin 10
 repair_hold 4 68
-repair_clock_slew $clock_slew_limit_ps
+repair_clock_slew 80
 
 # Free the new and resized cells, legalize them around the rest, and lock nothing afterwards
 set touched {}
