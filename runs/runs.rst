@@ -88,3 +88,13 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - 0
      - 8,197
+   * - r10_clock_slew_eco (not adopted)
+     - c9c11c7 (RTL), b1de328 (flow; ECO on r09's route)
+     - 10
+     - GDS; sign-off clocks and slack only (clock slew met, hold -9.5 ps)
+     - +5.5 (extracted; sign-off +5.5)
+     - 0
+     - -9.5 (extracted; sign-off -9.5, 4 endpoints)
+     - 0
+     - 0
+     - 8,198
