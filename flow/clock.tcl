@@ -170,3 +170,26 @@ proc repair_hold {margin_ps max_utilization} {
   repair_timing -hold -hold_margin $margin_ps -max_buffer_percent 40 -max_utilization $max_utilization -verbose
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 }
+
+# Print the worst clock sink slew at the slow corner, after the repairs that follow the clock repair
+proc report_clock_slew_worst {} {
+  set worst 0.0
+  set worst_pin ""
+  dict for {driver sinks} [clock_sink_drivers] {
+    foreach sink $sinks {
+      set pin [get_pins -quiet $sink]
+      if {[llength $pin] != 1} {
+        error "clock slew: no pin $sink"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $sink
+      }
+    }
+  }
+  if {$worst_pin eq ""} {
+    error "clock slew: no clock sink found"
+  }
+  puts [format "clock slew: worst sink slew %.1f ps at %s" $worst $worst_pin]
+}

@@ -63,9 +63,10 @@ dict for {inst partners} $sram_partners {
 detailed_placement
 
 # Strengthen the clock drivers whose sinks see a slow clock edge
-# Sign-off bars clock pins above 60 ps at the typical corner; 80 ps at the slow corner stays below that.
+# Sign-off bars clock pins above 60 ps at the typical corner. Run r09 repaired to 80 ps at the slow corner
+# and sign-off read 68.5 ps at the typical corner, so every stage now asks for 62 ps at the slow corner.
 estimate_parasitics -placement
-repair_clock_slew 80
+repair_clock_slew 62
 detailed_placement
 
 # Time against the built tree, so that the port budgets count from the mean register arrival

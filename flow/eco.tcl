@@ -61,15 +61,20 @@ foreach net [$block getNets] {
 pin_access
 global_route -start_incremental
 
-# Repairs: setup, hold, then the clock drivers
-# The clock repair comes last: its database edits leave the parasitics unusable for a later repair in
-# this session (EST-0104 in a trial on run r09's global route).
+# Repairs: the clock drivers first, then setup and hold on the changed tree
+# Run r10 repaired the clock drivers last, at a 62 ps limit: clock slew then passed, but hold missed by
+# up to 9.5 ps at four registers behind the branches that it had changed. Here the timing repairs see
+# those branches. A resized driver keeps its extracted wire; a clock buffer built by the clock repair
+# drives a net without extracted parasitics, timed with its pin loads alone.
+# 62 ps at the slow corner: run r09's sign-off read 68.5 ps at the typical corner on sinks that its ECO
+# had left at 75.5 ps at the slow corner, and the limit is 60 ps at the typical corner.
+repair_clock_slew 62
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 68 -verbose
 add_sram_hold_margin 10
 repair_hold 4 68
-repair_clock_slew 80
+report_clock_slew_worst
 
 # Free the new and resized cells, legalize them around the rest, and lock nothing afterwards
 set touched {}

@@ -39,8 +39,9 @@ repair_hold 5 64
 
 # Strengthen or buffer the clock drivers whose sinks see a slow clock edge
 # This comes last: its database edits leave the parasitics estimate unusable for a later repair in this
-# session (EST-0104 in the ECO trial on run r09's global route).
-repair_clock_slew 80
+# session (EST-0104 in the ECO trial on run r09's global route). The ECO repairs hold again after its own
+# clock repair. 62 ps at the slow corner, as at the tree (see flow/cts.tcl).
+repair_clock_slew 62
 
 # Legalize and route the changed nets
 global_route -start_incremental

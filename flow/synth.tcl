@@ -19,10 +19,64 @@ hierarchy -check -top $top
 # Drop initial values, which no ASAP7 flop can hold
 setattr -unset init
 
-# Elaborate and flatten
-synth -top $top -flatten -noabc -run :fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -noabc -run fine:check
-opt -purge
+# Elaborate and flatten, keeping every register as the RTL names and encodes it, so that the final
+# netlist matches the RTL register by register. This is the stock synth script (Yosys 0.69, 'help synth')
+# up to the techmap with three changes: no fsm pass, which recoded state registers; opt's passes (as
+# 'help opt' lists them) run with opt_merge kept off the registers, so that no two equal registers are
+# merged; and memory merges no register into a read port (-nordff), which had replaced the drain head
+# register with unnamed copies. Constant and unread registers are still removed. Run r09's sign-off
+# found 205 RTL registers without a partner in the final netlist, all recoded or merged.
+set not_registers [list * {t:$*dff*} %d {t:$_*DFF*} %d]
+# lag_start is always odd, and opt_dff turned its low bit into a constant that the rtl check could not
+# pair with the RTL's register (a trial of this script): keep holds that register as it is.
+set kept_registers {u_sequencer.lag_start}
+proc opt_apart {args} {
+  set fast [expr {[lsearch -exact $args -fast] >= 0}]
+  set flags [lsearch -all -inline -not -exact $args -fast]
+  set expr_flags [lsearch -all -inline -regexp $flags {^-(full|fine|mux_undef|mux_bool|undriven)$}]
+  set dff_flags [lsearch -all -inline -regexp $flags {^-(nodffe|nosdff)$}]
+  set clean_flags [lsearch -all -inline -exact $flags -purge]
+  for {set round 0} {$round < 4} {incr round} {
+    opt_expr {*}$expr_flags
+    if {!$fast} {
+      opt_merge -nomux {*}$::not_registers
+      opt_muxtree
+      opt_reduce {*}[lsearch -all -inline -exact $flags -full]
+    }
+    opt_merge {*}$::not_registers
+    opt_dff {*}$dff_flags
+    opt_clean {*}$clean_flags
+  }
+  opt_expr {*}$expr_flags
+}
+yosys proc
+check
+flatten
+foreach register $kept_registers {
+  select -assert-min 1 w:$register %ci1 {t:$*dff*} %i
+  setattr -set keep 1 w:$register %ci1 {t:$*dff*} %i
+}
+opt_expr
+opt_clean
+check
+opt_apart -nodffe -nosdff
+opt_apart
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt_apart
+memory -nomap -nordff
+opt_clean
+opt_apart -fast -full
+memory_map
+opt_apart -full
+techmap
+opt_apart -fast
+hierarchy -check
+check
+opt_apart -purge
 
 # Name each flop after the register it holds
 yosys rename -wire
