@@ -51,6 +51,13 @@ if {$height < $least_height} {
   set height $least_height
 }
 set width [expr {round(1.2 * $height / 0.432) * 0.432}]
+
+# The outline is frozen with the RTL (Window buffer plan, RTL freeze): the sizing above gave this core for
+# the netlist of run r09. A later netlist keeps its outline, and its utilization, which the floorplan
+# check bounds at 46 +- 1.5%, shows the difference.
+puts [format "floorplan: the starting utilization gives a core of %.3f x %.3f um; the frozen core is used" $width $height]
+set height 194.40
+set width 233.28
 set margin 2.16
 set core_x [list $margin [expr {$margin + $width}]]
 set core_y [list $margin [expr {$margin + $height}]]
