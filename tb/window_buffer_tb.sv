@@ -205,7 +205,6 @@ module window_buffer_tb;
   // expected ring output in the next cycle
   bit expect_set;
   bit expect_frame;
-  bit expect_lenient;
   bit expect_ambiguous;
   logic [7:0] expect_data;
   logic [7:0] expect_mask;
@@ -788,9 +787,12 @@ module window_buffer_tb;
     reset_ended = !reset_now && ring_reset_previous;
 
     check_ring_output();
-    drive_ring(reset_now, reset_ended);
+    drive_ring(reset_now, reset_next, reset_ended);
     if (reset_ended) ring_reset_end_byte = drive_index;
     model_ring_node(reset_now, reset_next, reset_ended);
+
+    // The reset arrives at the next edge, so the byte taken now must not come out.
+    if (reset_next && !reset_now) expect_frame = 1'b0;
     if (reset_now && !ring_reset_previous) apply_ring_reset();
     ring_reset_previous = reset_now;
     previous_in_frame = ring_in_frame;
@@ -811,7 +813,6 @@ module window_buffer_tb;
       end
       progress("ring: the frame that began in the first cycle after the reset was served");
     end
-    if (expect_lenient && !ring_out_frame) return;
 
     if (ring_out_frame !== expect_frame) begin
       fail($sformatf("ring_out_frame %0d, expected %0d (frame %0d byte %0d)", ring_out_frame, expect_frame, expect_frame_id, expect_index));
@@ -858,7 +859,7 @@ module window_buffer_tb;
     endcase
   endfunction
 
-  function automatic void drive_ring(input bit reset_now, input bit reset_ended);
+  function automatic void drive_ring(input bit reset_now, input bit reset_next, input bit reset_ended);
     bit start;
 
     drive_frame_id = -1;
@@ -869,6 +870,7 @@ module window_buffer_tb;
       start = 1'b0;
       if (ring_queue.size() > 0) begin
         if (ring_queue[0].after_reset) start = reset_ended;
+        else if (ring_queue[0].in_reset) start = reset_now && !reset_next;
         else start = ring_gap_left == 0 && !reset_now;
       end
       if (ring_gap_left > 0) ring_gap_left--;
@@ -907,7 +909,6 @@ module window_buffer_tb;
     expect_frame = 1'b0;
     expect_data = 8'h00;
     expect_mask = 8'hff;
-    expect_lenient = reset_next && !reset_now;
     expect_ambiguous = 1'b0;
     expect_frame_id = drive_frame_id;
     expect_index = drive_index;
@@ -1031,6 +1032,7 @@ module window_buffer_tb;
     frame.gap = 8'd1;
     frame.refusal = REFUSAL_NONE;
     frame.after_reset = 1'b0;
+    frame.in_reset = 1'b0;
     frame.trap = 1'b0;
     frame.id = 16'd0;
     return frame;
@@ -1658,6 +1660,16 @@ module window_buffer_tb;
     read_all_registers();
     write_register(ROWS, 7);
     read_all_registers();
+
+    // a frame that starts in the last reset cycle is dropped whole
+    progress("ring reset: frame that starts in the last cycle of the reset");
+    frame = make_frame(0, {1'b1, 3'b000, 4'(ROWS)}, 8'd9, 6);
+    frame.in_reset = 1'b1;
+    id = ring_send(frame);
+    ring_reset_pulse(4);
+    ring_wait(id);
+    ring_read(ROWS, value);
+    if (value != register_reset_value(ROWS)) fail($sformatf("ROWS reads %0d after a write that began inside the reset", value));
     if (!sweep_active) fail("the sweep ended while drain_tready was low");
     drain_mode = DRAIN_HIGH;
     wait_sweeps(1, 20000);
@@ -2044,7 +2056,6 @@ module window_buffer_tb;
     byte3_frame_id = -1;
     expect_set = 1'b0;
     expect_frame = 1'b0;
-    expect_lenient = 1'b0;
     expect_ambiguous = 1'b0;
     expect_data = 8'h00;
     expect_mask = 8'h00;

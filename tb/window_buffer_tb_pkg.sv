@@ -49,6 +49,7 @@ package window_buffer_tb_pkg;
     logic [7:0] gap;
     logic [1:0] refusal;
     logic after_reset;
+    logic in_reset;
     logic trap;
     logic [15:0] id;
   } ring_frame_t;
