@@ -98,6 +98,8 @@ module window_buffer_tb;
   int core_resets;
   int ring_resets;
   int sweeps_started_at_reset;
+  longint core_reset_end_cycle;
+  longint sweep_ready_cycle;
 
   // commits and the running sweep
   sweep_config_t commit_queue [$];
@@ -270,6 +272,7 @@ module window_buffer_tb;
     reset_now = !core_sync_second;
     reset_first = reset_now && !core_reset_previous;
     reset_ended = !reset_now && core_reset_previous;
+    if (reset_ended) core_reset_end_cycle = core_cycle;
 
     build_packets();
     check_reset_outputs(reset_now);
@@ -650,6 +653,7 @@ module window_buffer_tb;
     sweep = commit_queue.pop_front();
     sweep_active = 1'b1;
     sweeps_started++;
+    sweep_ready_cycle = core_cycle;
     window_word.delete();
     bundle_cycle.delete();
     tile_first_cycle.delete();
@@ -1726,6 +1730,12 @@ module window_buffer_tb;
         ring_read(RING_STATUS, value);
       end
     end
+    for (int address = STRIDE; address <= OFFSET; address++) begin
+      write_register(address, BANKS - 1);
+      ring_read(address, value);
+      write_register(address, BANKS);
+      ring_read(address, value);
+    end
     for (int address = STATUS; address <= RESERVED; address++) begin
       ring_write(address, 8'h11, REFUSAL_NONE, response);
       if (!response[1]) fail($sformatf("write to read-only register %0d was not refused", address));
@@ -1804,6 +1814,11 @@ module window_buffer_tb;
     rst_n = 1'b1;
     wait_settled(20000);
     if (int'(sweep.serial) != serial) fail("the commit written during the core reset did not run");
+    if (sweep_ready_cycle - core_reset_end_cycle < 64) begin
+      fail($sformatf("refill_tready rose %0d cycles after the core reset, before the commit may be taken 64 cycles after it",
+                     sweep_ready_cycle - core_reset_end_cycle));
+    end
+    progress($sformatf("registers: refill_tready rose %0d cycles after the core reset", sweep_ready_cycle - core_reset_end_cycle));
     progress("registers: the commit written during the reset ran with its own values");
     check_status(1'b0, "after the sweep that waited out the reset");
     check_commit_busy(1'b0, 5);
@@ -1945,6 +1960,8 @@ module window_buffer_tb;
     core_resets = 0;
     ring_resets = 0;
     sweeps_started_at_reset = 0;
+    core_reset_end_cycle = 0;
+    sweep_ready_cycle = 0;
 
     // ports
     rst_n = 1'b0;
