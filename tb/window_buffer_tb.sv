@@ -1341,8 +1341,8 @@ module window_buffer_tb;
     refill_mode = REFILL_BURST;
 
     // bad packets back to back, each sweep waiting on its plane while STATUS is read
-    progress("refill: ROWS 16, one plane behind packets of 17, 15 and 33 beats");
-    framing_sweep(16, 1, 1, '{17, 15, 33, 16});
+    progress("refill: ROWS 16, one plane behind packets of 17, 15, 33 and 32 beats");
+    framing_sweep(16, 1, 1, '{17, 15, 33, 32, 16});
     progress("refill: ROWS 1, one plane behind packets of 2 and 5 beats");
     framing_sweep(1, 2, 1, '{2, 5, 1});
     progress("refill: ROWS 3, packets of 7, 2 and 9 beats before plane 0 and of 1 beat before plane 1");
@@ -1477,6 +1477,15 @@ module window_buffer_tb;
     wait_cycles_until_bundles(40, 5000);
     core_reset_pulse(12);
     check_status(1'b0, "after a reset while bundles issue");
+    run_sweep(20000);
+
+    // A reset of one cycle must stop every bundle already in the tap pipeline too.
+    progress("core reset: 1 cycle while bundles issue");
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    wait_cycles_until_bundles(40, 5000);
+    core_reset_pulse(1);
+    check_status(1'b0, "after a 1-cycle reset while bundles issue");
     run_sweep(20000);
 
     // in mid-drain
