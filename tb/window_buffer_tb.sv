@@ -1156,6 +1156,20 @@ module window_buffer_tb;
     check_status(1'b0, "after the sweep");
   endtask
 
+  // run one sweep and hold the cycles from its first bundle to that of its last tile to the model's
+  task automatic model_span_sweep(input int rows, input int steps, input int stride, input int offset, input int round_trip,
+                                  input int tiles, input int model_span, input string label);
+    int span;
+
+    progress($sformatf("%s: ROWS %0d, STEPS %0d, STRIDE %0d, OFFSET %0d, ROUND_TRIP %0d, %0d tiles against the model",
+                       label, rows, steps, stride, offset, round_trip, tiles));
+    configure(rows, steps, stride, offset, round_trip, tiles);
+    run_sweep(20000);
+    span = int'(tile_first_cycle[tiles - 1] - tile_first_cycle[0]);
+    progress($sformatf("%s: tiles 0 to %0d took %0d cycles, the model %0d", label, tiles - 1, span, model_span));
+    if (span != model_span) fail($sformatf("tiles 0 to %0d took %0d cycles, the model takes %0d", tiles - 1, span, model_span));
+  endtask
+
   task automatic wait_sweep_running(input int serial);
     int waited;
 
@@ -1262,11 +1276,23 @@ module window_buffer_tb;
     progress("workload: sweep of ROWS 1, STEPS 4, 4 tiles for the latencies");
     configure(1, 4, 3, 0, 12, 4);
     run_sweep(5000);
-    tap_latency = finished_distance_min - 3;
-    readability = finished_distance_max - tap_latency;
-    progress($sformatf("workload: write-back to bundle distance %0d to %0d cycles", finished_distance_min, finished_distance_max));
     distance_low = finished_distance_min;
     distance_high = finished_distance_max;
+
+    // With two rows some write-backs wait a cycle for a bundle on their bank, which gives the
+    // longest readability. Every bundle from level 2 on still waits for its write-back.
+    progress("workload: sweep of ROWS 2, STEPS 4, 4 tiles, with write-backs that wait");
+    configure(2, 4, 3, 0, 12, 4);
+    run_sweep(5000);
+    if (finished_distance_min < distance_low) distance_low = finished_distance_min;
+    if (finished_distance_max > distance_high) distance_high = finished_distance_max;
+    tap_latency = distance_low - 3;
+    readability = distance_high - tap_latency;
+    progress($sformatf("workload: write-back to bundle distance %0d to %0d cycles", distance_low, distance_high));
+
+    // Bundles that wait on write-backs, some of which wait for a bundle. The model's SweepModel
+    // takes 285 cycles from the first grant of tile 0 to that of tile 5, with 8 banks too.
+    model_span_sweep(3, 4, 0, 2, 8, 6, 285, "workload");
 
     // sustained throughput
     progress("workload: 16 tiles of ROWS 16, STEPS 4, ROUND_TRIP 12, reset skews");
@@ -1274,7 +1300,7 @@ module window_buffer_tb;
     refill_mode = REFILL_BURST;
     drain_mode = DRAIN_HIGH;
     start_sweep(serial);
-    wait_sweeps(2, 20000);
+    wait_sweeps(sweeps_done + 1, 20000);
     if (!tile_first_cycle.exists(4) || !tile_first_cycle.exists(12)) fail("tiles 4 and 12 have no first bundle");
     cycles_4_to_12 = tile_first_cycle[12] - tile_first_cycle[4];
     tile_cycles = int'((cycles_4_to_12 + 7) / 8);
@@ -1435,6 +1461,12 @@ module window_buffer_tb;
     if (aged_span != expected_span) begin
       fail($sformatf("tiles 4 to 12 took %0d cycles with aged drain words, the model takes %0d", aged_span, expected_span));
     end
+
+    // Refill words that age past bundles and write-backs that wait, then refill and drain heads
+    // of equal age. The model's SweepModel gives the cycles from the first grant of tile 0 to
+    // that of tile 5: 1015 and 747 with 10 banks, 1013 and 793 with 8.
+    model_span_sweep(16, 4, 0, 1, 8, 6, (BANKS == 10) ? 1015 : 1013, "drain");
+    model_span_sweep(16, 4, BANKS - 1, 6, 8, 6, (BANKS == 10) ? 747 : 793, "drain");
   endtask
 
   task automatic test_core_reset();
