@@ -513,7 +513,7 @@ module window_buffer_tb;
 
     if (refill_tready) begin
       if (!sweep_active) promote();
-      if (planes_complete >= int'(sweep.tiles)) fail($sformatf("refill_tready is high after all %0d planes of the sweep", sweep.tiles));
+      if (planes_complete >= int'(sweep.tiles)) settle_open_commit();
     end
 
     // Take plane 0 at once. No bundle, write-back or drain word can use a bank before the plane is
@@ -729,6 +729,25 @@ module window_buffer_tb;
     snapshot_round_trip = int'(register_reset_value(ROUND_TRIP));
     drain_waiting = 1'b0;
     drain_offered = 1'b0;
+  endfunction
+
+  // A commit that a ring reset left open may have been dropped, so the running sweep may be the
+  // next commit. When that one differs only in TILES, more planes taken show that it is.
+  function automatic void settle_open_commit();
+    sweep_config_t next;
+
+    if (sweep.uncertain && commit_queue.size() > 0) begin
+      next = commit_queue[0];
+      if (next.rows == sweep.rows && next.steps == sweep.steps && next.stride == sweep.stride && next.offset == sweep.offset
+          && next.round_trip == sweep.round_trip && int'(next.tiles) > planes_complete) begin
+        progress($sformatf("commit %0d was not carried out, the sweep is commit %0d", sweep.serial, next.serial));
+        drop_refill_packets(int'(sweep.serial));
+        commits_dropped++;
+        sweep = commit_queue.pop_front();
+        return;
+      end
+    end
+    fail($sformatf("refill_tready is high after all %0d planes of the sweep", sweep.tiles));
   endfunction
 
   // Drop the packets of a commit that will not run. The packet on the bus stays, because AXI4-Stream must finish it.
@@ -1661,6 +1680,7 @@ module window_buffer_tb;
   task automatic test_ring_reset();
     int serial;
     int id;
+    int dropped;
     int lengths [3] = '{2, 3, 5};
     int frame_id;
     logic [7:0] response;
@@ -1740,6 +1760,30 @@ module window_buffer_tb;
       check_status(1'b0, "after the ring reset");
       check_commit_busy(1'b0, 5);
     end
+
+    // The core holds a commit behind a running sweep when a ring reset withdraws its request.
+    // It may run that commit whole or drop it, but the commit written after the reset must
+    // run. The two differ only in TILES, and the packets of the first go last.
+    progress("ring reset: a commit held by the core behind a sweep, then a new commit");
+    configure(4, 2, 3, 0, 12, 2);
+    drain_mode = DRAIN_LOW;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    check_commit_busy(1'b0, 5);
+    configure(2, 1, 3, 0, 12, 1);
+    commit(serial);
+    repeat (4) @(negedge ring_clk);
+    ring_reset_pulse(3);
+    configure(2, 1, 3, 0, 12, 2);
+    commit(id);
+    queue_planes(id, 2, 2);
+    queue_planes(serial, 2, 1);
+    dropped = commits_dropped;
+    drain_mode = DRAIN_HIGH;
+    wait_settled(20000);
+    if (int'(sweep.serial) != id) fail($sformatf("the sweep after the ring reset was commit %0d, not the later commit %0d", sweep.serial, id));
+    progress($sformatf("ring reset: the held commit %s, the later one ran", (commits_dropped > dropped) ? "was dropped" : "ran whole"));
+    check_status(1'b0, "after the later commit");
   endtask
 
   task automatic test_registers();
