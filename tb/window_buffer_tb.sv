@@ -1423,6 +1423,11 @@ module window_buffer_tb;
     longint aged_span;
     longint expected_span;
 
+    // a refill word and a drain word that age onto one bank in the same cycle
+    progress("drain: ROWS 8, STEPS 4, STRIDE 1, OFFSET 2, ROUND_TRIP 5, aged refill and drain words on one bank");
+    configure(8, 4, 1, 2, 5, 6);
+    run_sweep(20000);
+
     // ready high, toggling, a long stall and random, with a stride that starves one bank
     progress("drain: ROWS 16, STEPS 4, 16 tiles, STRIDE 2");
     configure(16, 4, 2, 0, 12, 16);
@@ -1486,6 +1491,10 @@ module window_buffer_tb;
     // that of tile 5: 1015 and 747 with 10 banks, 1013 and 793 with 8.
     model_span_sweep(16, 4, 0, 1, 8, 6, (BANKS == 10) ? 1015 : 1013, "drain");
     model_span_sweep(16, 4, BANKS - 1, 6, 8, 6, (BANKS == 10) ? 747 : 793, "drain");
+
+    // Single-step tiles whose first bundles wait on the drain of an earlier plane. The model
+    // takes 35 cycles from the first grant of tile 0 to that of tile 7 (48 with 8 banks).
+    model_span_sweep(2, 1, 0, 2, 8, 8, (BANKS == 10) ? 35 : 48, "drain");
   endtask
 
   task automatic test_core_reset();
