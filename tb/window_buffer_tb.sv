@@ -19,6 +19,7 @@ module window_buffer_tb;
   localparam int STATUS_RESET_OFFSETS = 64;
   localparam int STATUS_RESET_SPACING = 900;
   localparam int STATUS_REFRESH_CYCLES = 400;
+  localparam int BUSY_OFFSETS = 64;
 
   // ports
   logic clk;
@@ -1621,6 +1622,49 @@ module window_buffer_tb;
     core_reset_pulse(3);
     previous_reset_end = core_cycle;
     for (int o = 0; o < STATUS_RESET_OFFSETS; o++) status_reset(o, previous_reset_end);
+
+    // BUSY from the take of a commit that waited behind a sweep
+    configure(4, 2, 3, 0, 12, 1);
+    for (int o = 0; o < BUSY_OFFSETS; o++) busy_at_take(o);
+  endtask
+
+  // Hold a sweep on its drain beat with WB_ERROR set and a second commit waiting, then release
+  // the drain and read STATUS back to back until the second sweep ends. The take clears
+  // WB_ERROR, so a copy with BUSY and WB_ERROR both low before the second sweep ends is no
+  // status that the core had. The release moves one cycle further each time, so that the
+  // status handshake meets the cycles around the take.
+  task automatic busy_at_take(input int offset);
+    int serial;
+    int target;
+    int reads;
+    logic [7:0] value;
+
+    drain_mode = DRAIN_LOW;
+    target = sweeps_done + 2;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (!(drain_waiting && core_cycle - last_bundle_cycle > 20 && lane_queue.size() == 0)) @(negedge clk);
+    stray_writeback_request = 1'b1;
+    while (stray_writeback_request) @(negedge clk);
+    start_sweep(serial);
+    repeat (80) @(negedge clk);
+    history_value.delete();
+    history_known.delete();
+    status_recording = 1'b1;
+    record_status();
+    reads = 0;
+    fork
+      while (sweeps_done < target) begin
+        read_status_consistent(value);
+        reads++;
+      end
+      begin
+        repeat (offset) @(negedge clk);
+        drain_mode = DRAIN_HIGH;
+      end
+    join
+    status_recording = 1'b0;
+    if (offset % 16 == 15) progress($sformatf("core handshake: drain released %0d cycles on, %0d STATUS reads each a status that the core had", offset, reads));
   endtask
 
   // Hold a sweep on a short packet with a stray write-back, so that the status before the
