@@ -2,6 +2,7 @@
 
 # Design
 PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
 FLOW_TOP ?= window_buffer
 FLOW_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BANKS ?= 10
@@ -16,7 +17,7 @@ FLOW_UTILIZATION ?= 0.46
 # Placement
 FLOW_PLACE_DENSITY ?= 0.60
 
-export FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY
+export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY
 
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
 OPENROAD_ROUTE ?= openroad -no_init -no_splash -exit -threads 8
