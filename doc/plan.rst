@@ -306,6 +306,12 @@ so ``BANKS`` is 10. The reference model restates the tile bound for 10 banks:
 128 cycles at the reset round trip and at most 131 over the allowed range,
 against 150. The floorplan below is drawn for 10 banks.
 
+Synthesis later keeps every register as the RTL has it, with Yosys's FSM
+recoding and register merging off, so that sign-off can pair each register of
+the final netlist with the RTL. This gives 48,926 cells and 10,383 flops with
+10 banks (commit b0a3f0e), against 45,172 and 9,860 before. The outline was
+kept, since the RTL was already frozen.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -365,6 +371,10 @@ starting utilization of 0.46. With 10 banks that is
 the width to 0.432 um, where the row, site and M4 track grids meet, so the
 core is 233.28 x 194.40 um inside a 2.16 um margin (die 237.60 x 198.72 um),
 at 46.2% utilization with the taps. The outline is fixed at RTL freeze.
+With the register-keeping synthesis the same core holds 7,149 um2 of cells
+with scan flops and 14,045 um2 of SRAMs, 47.1% with the taps. Sized afresh,
+the core would be 235.87 x 196.56 um. ``flow/floorplan.tcl`` prints that
+figure and uses the frozen core.
 
 .. list-table::
    :header-rows: 1
@@ -401,3 +411,22 @@ with M8 and M9 straps over the SRAM columns too. It is fed on M9 at bump
 sites, each rail's bumps 50 um apart and the VDD and VSS grids offset by
 25 um, each bump given as several source points on the straps under a 16 um
 pad. Each SRAM is taken as 3.5 mW at full rate, which is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c9c11c7. The die is 237.60 x 198.72 um
+(47,215.9 um2), with a core of 233.28 x 194.40 um, as the 46% starting
+utilization gave it. Coverage runs in CI from the freeze on. A later RTL
+change needs a reason from a report, a review or a failing test, and that
+reason goes into its commit message.
+
+Changes after the freeze have been to synthesis and the flow, not to the RTL.
+One RTL change has a reason but has not been made. The clock gates see the
+clock 140 to 200 ps ahead of their registers, and the enables of the refill
+head gate and the wings' request gates come from same-cycle grants. The
+repairs close these gating checks with SLVT cells and hold buffers.
+Registering the enables a cycle earlier would remove the cause. It is left
+for a later pass, since it changes the cycle in which each gate opens and
+needs the bench and a full run again.
+
