@@ -71,7 +71,10 @@ global_route -start_incremental
 repair_clock_slew 62
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 68 -verbose
+# Repair setup by sizing and Vt swaps alone. In run r12 rebuffering stopped the stage with RSZ-0074
+# (a net's global route reached 1 of its 3 pins), and the routed design already meets setup.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 68 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -verbose
 add_sram_hold_margin 10
 repair_hold 4 68
 report_clock_slew_worst
