@@ -4,8 +4,8 @@ source flow/setup.tcl
 source flow/report.tcl
 set out $::env(FLOW_OUT)
 
-# Read the routed design after its ECO
-read_db $out/5_3_eco.odb
+# Read the routed design after its ECO and Vt swaps
+read_db $out/5_4_vt.odb
 set ::clock_tree_built 1
 read_sdc constraints/window_buffer_flow.sdc
 apply_design_settings

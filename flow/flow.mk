@@ -26,7 +26,7 @@ YOSYS ?= yosys
 TIMED = /usr/bin/time -f '%e s, %M kB' -o $(FLOW_OUT)/$(1).time
 PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_OUT))/xdg openroad -no_init -no_splash -gui -exit flow/picture.tcl
 
-.PHONY: synth floorplan global_place place picture cts global_route route eco final gds route_picture
+.PHONY: synth floorplan global_place place picture cts global_route route eco vt_swap final gds route_picture
 .PHONY: ir check_floorplan clock_report power_sources FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -38,6 +38,7 @@ cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
+vt_swap: $(FLOW_OUT)/5_4_vt.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 route_picture: $(FLOW_OUT)/route.png
@@ -121,8 +122,16 @@ $(FLOW_OUT)/eco_route.inputs: $(FLOW_OUT)/5_3_eco_grt.odb FORCE
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco_route.inputs
 	$(call TIMED,eco_route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/eco_route.log flow/eco_route.tcl > /dev/null
 
+# Setup touch-up by Vt swaps on the routed design, with no cell moved and no wire changed
+$(FLOW_OUT)/vt_swap.inputs: $(FLOW_OUT)/5_3_eco.odb FORCE
+	$(call record_inputs,$< $(FLOW_OUT)/5_3_eco.spef flow/vt_swap.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+
+# One thread: with four, walking the worst path's pins crashed in sta::Path::vertex now and then
+$(FLOW_OUT)/5_4_vt.odb: $(FLOW_OUT)/vt_swap.inputs
+	$(call TIMED,vt_swap) openroad -no_init -no_splash -exit -threads 1 -log $(FLOW_OUT)/vt_swap.log flow/vt_swap.tcl > /dev/null
+
 # Fill, final database, DEF, netlist and parasitics
-$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/5_3_eco.odb FORCE
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/5_4_vt.odb FORCE
 	$(call record_inputs,$< flow/final.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.inputs
