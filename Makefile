@@ -66,14 +66,18 @@ handoff: $(FLOW_OUT)/6_final.gds
 	ls -l $(VIEWS)
 
 # Run the project's own checks on the final database and netlist
+# Run every check even when one fails, and fail at the end if any did
 own-checks: $(FLOW_OUT)/6_final.odb
-	FLOW_CHECK_DB=$(FLOW_OUT)/6_final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
-	$(MAKE) clock_report
+	@status=0; \
+	FLOW_CHECK_DB=$(FLOW_OUT)/6_final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) clock_report || status=1; \
 	TRACE_DB=$(FLOW_OUT)/6_final.odb TRACE_OUT=$(FLOW_OUT)/scan_chains_final.txt \
-	  openroad -no_init -no_splash -exit scripts/trace_scan_chains.tcl
-	$(MAKE) scan-sim SCAN_CHAINS=$(FLOW_OUT)/scan_chains_final.txt
-	$(MAKE) four-state
-	$(MAKE) netlist-bench
+	  openroad -no_init -no_splash -exit scripts/trace_scan_chains.tcl || status=1; \
+	$(MAKE) scan-sim SCAN_CHAINS=$(FLOW_OUT)/scan_chains_final.txt || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) netlist-bench || status=1; \
+	if [ $$status -ne 0 ]; then echo "own-checks: at least one check failed"; fi; \
+	exit $$status
 
 # Rebuild the block to GDS, then run sign-off and the project's checks
 signoff: handoff
