@@ -98,3 +98,33 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - 0
      - 8,198
+   * - r11_eco_clock_first (trial, not adopted)
+     - b0ef614 with b0a3f0e's ECO (on r09's route)
+     - 10
+     - GDS; the sign-off run was lost with the machine
+     - +5.0 (the ECO's own timing, before its route)
+     - 0
+     - +4.0 (the ECO's own timing, before its route)
+     - 0
+     - 0 (the router's count)
+     - not read
+   * - r12_register_keeping_rebuild
+     - 8a2c9d2 (to the route), 15005dd (ECO onward)
+     - 10
+     - GDS and a whole sign-off run (FAIL: setup, port skew, signal slew, rtl, a stale row)
+     - -0.7 (extracted; sign-off -0.7, 1 endpoint)
+     - -0.7
+     - +0.4 (extracted); sign-off +1.5
+     - 0
+     - 0
+     - 8,825
+   * - r13_vt_swap
+     - 239e5a0 (Vt swap onward, on r12's ECO route)
+     - 10
+     - GDS and a whole sign-off run with ``--record`` (OPEN: port skew, signal slew, rtl)
+     - +4.0 (extracted; sign-off +4.0)
+     - 0
+     - +0.4 (extracted); sign-off +1.5
+     - 0
+     - 0
+     - 8,825

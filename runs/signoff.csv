@@ -1,19 +1,19 @@
 name,figure,value
 window_buffer,bench_tap_latency_cycles,5
 window_buffer,bench_tile_cycles,128
-window_buffer,bench_tile_end_ns,2442
-window_buffer,bench_tile_start_ns,1475
-window_buffer,bench_writeback_latency_cycles,3
-window_buffer,cell_area_um2,8197.49
+window_buffer,bench_tile_end_ns,3732
+window_buffer,bench_tile_start_ns,2765
+window_buffer,bench_writeback_latency_cycles,4
+window_buffer,cell_area_um2,8825.01
 window_buffer,core_area_um2,45349.6
 window_buffer,die_area_um2,47215.9
 window_buffer,excepted_endpoints,320
 window_buffer,exceptions,14
-window_buffer,hold_slack_ns,0.003571
+window_buffer,hold_slack_ns,0.001505
 window_buffer,max_delays_ns,0.943
 window_buffer,period_ns,0.943
-window_buffer,power_mw,86.4521
-window_buffer,setup_slack_ns,0.006019
-window_buffer,synth_cells,45162
-window_buffer,timed_endpoints,43922
-window_buffer,wire_length_um,607985
+window_buffer,power_mw,83.1804
+window_buffer,setup_slack_ns,0.003997
+window_buffer,synth_cells,48916
+window_buffer,timed_endpoints,45598
+window_buffer,wire_length_um,636558
