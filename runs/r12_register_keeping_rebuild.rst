@@ -30,7 +30,8 @@ reached only one of the net's three pins. The routed design met setup at
 Vt swaps alone. The clone was brought to 15005dd and ``make signoff`` was
 started again. Only the ECO's inputs had changed, so the make resumed at
 the ECO stage and ran every later stage. Commits between 8a2c9d2 and
-15005dd changed the bench, CI and documents, and no earlier stage's inputs.
+15005dd changed the bench, CI, the make file's default ``FLOW_HOME`` and
+documents, and no earlier stage's inputs.
 
 Stage times (4 threads, 8 for the routes): synthesis 38 s, floorplan 60 s,
 global placement 307 s, placement 148 s, clock trees and repair 2,571 s,
