@@ -27,7 +27,11 @@ segmentation fault in ``sta::Path::vertex`` and twice with an assertion in
 the timing graph's edge table. ``replace_cell`` with a lib cell named by
 ``get_lib_cells`` stopped with STA-0116, since each name matches a cell at
 both corners. The stage runs on one thread and swaps with odb's
-``swapMaster``; two runs gave the same 16 swaps.
+``swapMaster``; two runs gave the same 16 swaps. A copy with the margin
+raised to 200 ps swapped 244 cells over 20 rounds and then stopped as it
+should::
+
+    Error: vt_bad.tcl, 121 vt swap: setup stays under the 200.0 ps margin
 
 Sign-off
 --------
@@ -87,8 +91,10 @@ the typical-only Liberty, so its slack is an estimate.
 The project's own checks
 ------------------------
 
-On the final database (``make own-checks`` stopped after its first failing
-check, so the rest were run one by one; the target now runs them all):
+On the final database. ``make own-checks`` stopped after its first failing
+check, so the rest were run one by one. The target now runs them all: at
+commit 5b61543 on this database it ran every check below and ended with
+``own-checks: at least one check failed``, for the clock report alone.
 
 * ``scripts/check_floorplan.tcl``: every item passes.
 * ``make clock_report``: fails at its own 30 ps bound, as sign-off's port
