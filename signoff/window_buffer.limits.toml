@@ -94,3 +94,9 @@ max = 6
 [[goal]]
 figure = "bench_max_writeback_latency_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: die 237.60 x 198.72 um (1.2:1), from the
+# 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 47216
