@@ -27,9 +27,6 @@ setattr -unset init
 # register with unnamed copies. Constant and unread registers are still removed. Run r09's sign-off
 # found 205 RTL registers without a partner in the final netlist, all recoded or merged.
 set not_registers [list * {t:$*dff*} %d {t:$_*DFF*} %d]
-# lag_start is always odd, and opt_dff turned its low bit into a constant that the rtl check could not
-# pair with the RTL's register (a trial of this script): keep holds that register as it is.
-set kept_registers {u_sequencer.lag_start}
 proc opt_apart {args} {
   set fast [expr {[lsearch -exact $args -fast] >= 0}]
   set flags [lsearch -all -inline -not -exact $args -fast]
@@ -52,10 +49,6 @@ proc opt_apart {args} {
 yosys proc
 check
 flatten
-foreach register $kept_registers {
-  select -assert-min 1 w:$register %ci1 {t:$*dff*} %i
-  setattr -set keep 1 w:$register %ci1 {t:$*dff*} %i
-}
 opt_expr
 opt_clean
 check

@@ -61,6 +61,7 @@ module address_generator #(
   logic [7:0] row_address;
   logic [4:0] level_column;
   logic [3:0] level_skew;
+  logic [4:2] tile_column_high;
   logic [4:0] tile_column;
 
   logic [3:0] last_row;
@@ -94,6 +95,11 @@ module address_generator #(
   assign at_level_end = level_count == levels - 3'd1;
   assign at_tile_end = at_half_end && at_row_end && at_level_end;
   assign load = advance || !present;
+
+  // Keep the low tile column bits of the first column. A tile moves four
+  // columns on, modulo 2*BANKS, which is a multiple of four, so those bits
+  // never change while the first column holds through the sweep.
+  assign tile_column = {tile_column_high, first_column[1:0]};
 
   // Step to the next item
   always_comb begin
@@ -186,7 +192,7 @@ module address_generator #(
       row_address <= bases[first_level];
       level_column <= first_column;
       level_skew <= first_skew;
-      tile_column <= first_column;
+      tile_column_high <= first_column[4:2];
     end else if (load && position_valid) begin
       tiles_left <= next_tiles_left;
       level_count <= next_level_count;
@@ -198,7 +204,7 @@ module address_generator #(
       row_address <= next_row_address;
       level_column <= next_level_column;
       level_skew <= next_level_skew;
-      tile_column <= next_tile_column;
+      tile_column_high <= next_tile_column[4:2];
     end
   end
 

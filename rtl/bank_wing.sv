@@ -1,6 +1,8 @@
 // Bank wing
 
-module bank_wing #(
+module bank_wing
+  import window_buffer_pkg::*;
+#(
   parameter int BANKS = 8,
   parameter int SIDE = 0
 ) (
@@ -29,7 +31,7 @@ module bank_wing #(
   input  logic [BANKS-1:0][7:0] refill_address,
   input  logic [BANKS-1:0][1:0] refill_word_index,
   input  logic refill_first_odd,
-  input  logic [511:0] refill_data,
+  input  logic [REFILL_BEAT_BITS-1:0] refill_data,
 
   input  logic drain_offer,
   input  logic drain_rows_ready,
@@ -176,9 +178,17 @@ module bank_wing #(
   logic refill_swap;
   logic [WING_BANKS-1:0][7:0] refill_bank_address;
   logic [WING_BANKS-1:0] refill_slot;
-  logic [1:0][127:0] refill_slot_data;
+  logic [1:0][REFILL_WORD_BITS-1:0] refill_slot_data;
+  logic [REFILL_WORD_BITS-1:0] refill_word_0;
+  logic [REFILL_WORD_BITS-1:0] refill_word_1;
+  logic [REFILL_WORD_BITS-1:0] refill_word_2;
+  logic [REFILL_WORD_BITS-1:0] refill_word_3;
 
   assign refill_swap = refill_first_odd != (SIDE == 1);
+  assign refill_word_0 = refill_data[0 +: REFILL_WORD_BITS];
+  assign refill_word_1 = refill_data[REFILL_WORD_BITS +: REFILL_WORD_BITS];
+  assign refill_word_2 = refill_data[2 * REFILL_WORD_BITS +: REFILL_WORD_BITS];
+  assign refill_word_3 = refill_data[3 * REFILL_WORD_BITS +: REFILL_WORD_BITS];
 
   clock_gate u_refill_gate (
     .clk(clk),
@@ -192,8 +202,8 @@ module bank_wing #(
       refill_bank_address[q] <= refill_address[2 * q + SIDE];
       refill_slot[q] <= refill_word_index[2 * q + SIDE][1];
     end
-    refill_slot_data[0] <= refill_swap ? refill_data[255:128] : refill_data[127:0];
-    refill_slot_data[1] <= refill_swap ? refill_data[511:384] : refill_data[383:256];
+    refill_slot_data[0] <= refill_swap ? refill_word_1 : refill_word_0;
+    refill_slot_data[1] <= refill_swap ? refill_word_3 : refill_word_2;
   end
 
   // Load the drain head addresses
@@ -255,7 +265,7 @@ module bank_wing #(
     // that the fresh one wanted only when the fresh one lost.
     assign data_next = select_waited[BANK] ? waited_data
                      : select_fresh[BANK] ? fresh_data
-                     : refill_slot_data[refill_slot[q]];
+                     : refill_word(refill_slot_data[refill_slot[q]]);
 
     always_ff @(posedge clk) begin
       if (reset) begin

@@ -1,6 +1,8 @@
 // Refill path
 
-module refill_path #(
+module refill_path
+  import window_buffer_pkg::*;
+#(
   /* verilator lint_off UNUSEDPARAM */
   parameter int BANKS = 8
   /* verilator lint_on UNUSEDPARAM */
@@ -18,7 +20,7 @@ module refill_path #(
   input  logic [7:0] tiles,
   input  logic [7:0] tiles_started,
   output logic beat_valid,
-  output logic [511:0] beat_data,
+  output logic [REFILL_BEAT_BITS-1:0] beat_data,
   output logic [3:0] beat_row,
   output logic [7:0] beat_plane,
   output logic beat_completes_plane,
@@ -65,6 +67,7 @@ module refill_path #(
   logic skid_completes;
 
   logic [511:0] widened;
+  logic [REFILL_BEAT_BITS-1:0] held;
 
   logic head_valid;
   logic head_clk;
@@ -78,7 +81,7 @@ module refill_path #(
   logic [1:0] queue_tail;
   logic [1:0] queue_count;
   logic queue_empty;
-  logic [511:0] entry_data [QUEUE_DEPTH];
+  logic [REFILL_BEAT_BITS-1:0] entry_data [QUEUE_DEPTH];
   logic [3:0] entry_row [QUEUE_DEPTH];
   logic [7:0] entry_plane [QUEUE_DEPTH];
   logic entry_completes [QUEUE_DEPTH];
@@ -192,6 +195,8 @@ module refill_path #(
       .half(skid_data[16*i +: 16]),
       .single(widened[32*i +: 32])
     );
+
+    assign held[REFILL_POINT_BITS*i +: REFILL_POINT_BITS] = widened[32*i + 13 +: REFILL_POINT_BITS];
   end
 
   // Buffer control
@@ -224,7 +229,7 @@ module refill_path #(
   // Queue entries behind the head
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
     logic entry_clk;
-    logic [511:0] data;
+    logic [REFILL_BEAT_BITS-1:0] data;
     logic [3:0] row;
     logic [7:0] plane_number;
     logic completes;
@@ -240,7 +245,7 @@ module refill_path #(
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= widened;
+      data <= held;
       row <= skid_row;
       plane_number <= skid_plane;
       completes <= skid_completes;
@@ -263,7 +268,7 @@ module refill_path #(
 
   always_ff @(posedge head_clk) begin
     if (queue_empty) begin
-      beat_data <= widened;
+      beat_data <= held;
       beat_row <= skid_row;
       beat_plane <= skid_plane;
       beat_completes_plane <= skid_completes;

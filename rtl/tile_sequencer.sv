@@ -101,9 +101,10 @@ module tile_sequencer
 
   // Register the sweep constants, so that the drain skew's multiply has a
   // cycle of its own. The sweep starts a cycle after the snapshot for this.
+  // The lag start 1 - 2 * ROWS is odd, so only its upper seven bits are held.
   logic [3:0] drain_skew;
   logic [4:0] drain_column;
-  logic [7:0] lag_start;
+  logic [7:1] lag_start;
   logic [6:0] level_skew_product;
   logic [6:0] level_skew_high;
   logic [6:0] level_skew_middle;
@@ -117,7 +118,7 @@ module tile_sequencer
   always_ff @(posedge clk) begin
     drain_skew <= level_skew_low;
     drain_column <= COLUMN_COUNT - 5'(steps);
-    lag_start <= 8'd1 - {2'b00, rows, 1'b0};
+    lag_start <= 7'd0 - {2'b00, rows};
   end
 
   // Run the sweep
@@ -268,7 +269,7 @@ module tile_sequencer
       rows_to_drain <= '0;
       tiles_started <= '0;
     end else if (sweep_start) begin
-      lag <= lag_start;
+      lag <= {lag_start, 1'b1};
       planes_ahead <= '0;
       drains_ahead <= 4'(FRAGMENTS - 1);
       rows_to_drain <= '0;

@@ -140,7 +140,7 @@ module window_buffer
   logic [127:0] east_writeback_word;
 
   logic beat_valid;
-  logic [511:0] beat_data;
+  logic [REFILL_BEAT_BITS-1:0] beat_data;
   logic [3:0] beat_row;
   logic beat_completes_plane;
   logic frame_error;

@@ -39,6 +39,21 @@ package window_buffer_pkg;
   localparam int STATUS_DRAIN_CUT = 3;
   localparam int STATUS_WB_ERROR = 4;
 
+  // refill points as held. Widening leaves the 13 low fraction bits of every
+  // point zero, so refill registers hold only the sign, exponent and upper
+  // fraction, and the zeros are put back where a word leaves them.
+  localparam int REFILL_POINT_BITS = 19;
+  localparam int REFILL_WORD_BITS = 4 * REFILL_POINT_BITS;
+  localparam int REFILL_BEAT_BITS = 16 * REFILL_POINT_BITS;
+
+  function automatic logic [127:0] refill_word(input logic [REFILL_WORD_BITS-1:0] held);
+    logic [127:0] word;
+    for (int point = 0; point < 4; point++) begin
+      word[32 * point +: 32] = {held[REFILL_POINT_BITS * point +: REFILL_POINT_BITS], 13'd0};
+    end
+    return word;
+  endfunction
+
   // skews for the reset round trip, from the stride table
   function automatic logic [3:0] reset_stride(input int banks);
     return (banks == 10) ? 4'd2 : 4'd4;

@@ -28,13 +28,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones after floorplan and are stitched into 16 chains by location after placement"
 
-# The tile columns of the tap and write-back generators start at a constant and step by four, modulo a
-# multiple of four, so their low bits never change. Synthesis turns those bits into constants, which the
-# rtl check cannot pair with the RTL's registers; what they feed rests on the check's random runs.
-[[retimed]]
-registers = ["u_sequencer.u_tap_generator.tile_column", "u_sequencer.u_writeback_generator.tile_column"]
-reason = "the low tile column bits never change in operation (a constant start stepped by four, modulo a multiple of four), and synthesis turns them into constants"
-
 # Scan ports are the project's own, so their budgets are too: the ring chain
 # follows the ring ports and the core chains the DMA ports. Shift mode keeps
 # the functional budgets of the other ports.

@@ -28,3 +28,27 @@ four-state-netlist:
 # Run the bench on a netlist and hold its tile count and latencies to the bounds
 netlist-bench:
 	bash scripts/netlist_bench.sh -o $(NETLIST_BENCH_OUT) $(NETLIST)
+
+# Flops whose data input is a constant or undriven
+CONSTANT_FLOP_LIBERTY := $(foreach lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_*LVT_SS_nldm_2*.lib*) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib,--liberty $(lib))
+CHECK_CONSTANT_FLOPS = $(PYTHON) scripts/check_constant_flops.py $(CONSTANT_FLOP_LIBERTY)
+
+.PHONY: check-constant-flops check-constant-flops-selftest
+
+# List every flop of the synthesized netlist whose data input is constant, and fail on any
+check-constant-flops:
+	$(CHECK_CONSTANT_FLOPS) --top window_buffer $(SYNTH_NETLIST)
+
+# Show the check failing on a small netlist with tied, literal and undriven inputs
+check-constant-flops-selftest:
+	@mkdir -p build/selftest
+	! $(CHECK_CONSTANT_FLOPS) --top constant_flops tests/cases/constant_flops.v > build/selftest/constant_flops.log 2>&1
+	@cat build/selftest/constant_flops.log
+	grep -q 'CONSTANT  low_flop .*tied to 0' build/selftest/constant_flops.log
+	grep -q 'CONSTANT  high_flop .*tied to 1' build/selftest/constant_flops.log
+	grep -q 'CONSTANT  literal_flop .*literal 0' build/selftest/constant_flops.log
+	grep -q 'CONSTANT  undriven_flop .*undriven net floating' build/selftest/constant_flops.log
+	! grep -q 'CONSTANT  driven_flop' build/selftest/constant_flops.log
+	grep -q '5 flops, 4 with a constant' build/selftest/constant_flops.log
+	@echo "check-constant-flops-selftest: the bad netlist failed as it should"
