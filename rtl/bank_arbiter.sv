@@ -28,6 +28,7 @@ module bank_arbiter #(
 
   output logic tap_present,
   output logic tap_load,
+  output logic tap_gate_open,
   output logic tap_grant,
   output logic fresh_valid,
   output logic waited_valid,
@@ -237,12 +238,15 @@ module bank_arbiter #(
   assign refill_age_step = (refill_age == AGE_LIMIT) ? AGE_LIMIT : refill_age + 4'd1;
   assign drain_age_step = (drain_age == AGE_LIMIT) ? AGE_LIMIT : drain_age + 4'd1;
 
-  // Update the tap and write-back requests
+  // Update the tap and write-back requests. The tap gate stays open while
+  // the next cycle can load a tap request, which is while that request is
+  // valid or absent.
   always_ff @(posedge clk) begin
     if (reset) begin
       tap_present <= 1'b0;
       tap_valid <= 1'b0;
       tap_mask <= '0;
+      tap_gate_open <= 1'b1;
       fresh_valid <= 1'b0;
       fresh_mask <= '0;
       fresh_row_last <= 1'b0;
@@ -254,8 +258,10 @@ module bank_arbiter #(
         tap_present <= tap_next_present;
         tap_valid <= tap_next_present && tap_next_ready;
         tap_mask <= tap_next_mask;
+        tap_gate_open <= !tap_next_present || tap_next_ready;
       end else begin
         tap_valid <= tap_valid || tap_ready;
+        tap_gate_open <= tap_valid || tap_ready;
       end
       fresh_valid <= writeback_accept;
       fresh_mask <= writeback_accept ? writeback_mask : '0;

@@ -34,6 +34,7 @@ module bank_wing
   input  logic [REFILL_BEAT_BITS-1:0] refill_data,
 
   input  logic drain_offer,
+  input  logic drain_present,
   input  logic drain_rows_ready,
   input  logic [3:0][BANKS-1:0] drain_word_mask,
   input  logic drain_row_last,
@@ -52,6 +53,7 @@ module bank_wing
   localparam int WING_BANKS = BANKS / 2;
 
   logic tap_load;
+  logic tap_gate_open;
   logic fresh_valid;
   logic refill_load;
   logic drain_load;
@@ -89,6 +91,7 @@ module bank_wing
     .drain_row_last(drain_row_last),
     .tap_present(),
     .tap_load(tap_load),
+    .tap_gate_open(tap_gate_open),
     .tap_grant(),
     .fresh_valid(fresh_valid),
     .waited_valid(),
@@ -112,22 +115,34 @@ module bank_wing
     .decision(decision)
   );
 
-  // Load the tap bundle addresses
+  // Load the tap bundle addresses. The tap, refill and drain request
+  // loads depend on this cycle's grants, which arrive too late for a clock
+  // gate's enable. Each gate opens from a register whenever its load can
+  // happen, and the registers load only on the exact load.
   logic tap_request_clk;
   logic [WING_BANKS-1:0][7:0] tap_address;
   logic [WING_BANKS-1:0][1:0] tap_word;
 
   clock_gate u_tap_request_gate (
     .clk(clk),
-    .enable(tap_load),
+    .enable(tap_gate_open),
     .test_enable(scan_enable),
     .gated_clk(tap_request_clk)
   );
 
   always_ff @(posedge tap_request_clk) begin
-    for (int q = 0; q < WING_BANKS; q++) begin
-      tap_address[q] <= tap_next_address[2 * q + SIDE];
-      tap_word[q] <= tap_next_word[2 * q + SIDE];
+    if (tap_load) begin
+      for (int q = 0; q < WING_BANKS; q++) begin
+        tap_address[q] <= tap_next_address[2 * q + SIDE];
+        tap_word[q] <= tap_next_word[2 * q + SIDE];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!tap_load || tap_gate_open)
+        else $error("bank_wing: tap request load with its clock gate closed");
     end
   end
 
@@ -192,18 +207,27 @@ module bank_wing
 
   clock_gate u_refill_gate (
     .clk(clk),
-    .enable(refill_load),
+    .enable(refill_offer),
     .test_enable(scan_enable),
     .gated_clk(refill_clk)
   );
 
   always_ff @(posedge refill_clk) begin
-    for (int q = 0; q < WING_BANKS; q++) begin
-      refill_bank_address[q] <= refill_address[2 * q + SIDE];
-      refill_slot[q] <= refill_word_index[2 * q + SIDE][1];
+    if (refill_load) begin
+      for (int q = 0; q < WING_BANKS; q++) begin
+        refill_bank_address[q] <= refill_address[2 * q + SIDE];
+        refill_slot[q] <= refill_word_index[2 * q + SIDE][1];
+      end
+      refill_slot_data[0] <= refill_swap ? refill_word_1 : refill_word_0;
+      refill_slot_data[1] <= refill_swap ? refill_word_3 : refill_word_2;
     end
-    refill_slot_data[0] <= refill_swap ? refill_word_1 : refill_word_0;
-    refill_slot_data[1] <= refill_swap ? refill_word_3 : refill_word_2;
+  end
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!refill_load || refill_offer)
+        else $error("bank_wing: refill load with its clock gate closed");
+    end
   end
 
   // Load the drain head addresses
@@ -214,17 +238,26 @@ module bank_wing
 
   clock_gate u_drain_request_gate (
     .clk(clk),
-    .enable(drain_load),
+    .enable(drain_present),
     .test_enable(scan_enable),
     .gated_clk(drain_request_clk)
   );
 
   always_ff @(posedge drain_request_clk) begin
-    for (int q = 0; q < WING_BANKS; q++) begin
-      drain_bank_address[q] <= drain_address[2 * q + SIDE];
-      drain_bank_word[q] <= drain_word_index[2 * q + SIDE];
+    if (drain_load) begin
+      for (int q = 0; q < WING_BANKS; q++) begin
+        drain_bank_address[q] <= drain_address[2 * q + SIDE];
+        drain_bank_word[q] <= drain_word_index[2 * q + SIDE];
+      end
+      drain_head_place <= drain_place;
     end
-    drain_head_place <= drain_place;
+  end
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!drain_load || drain_present)
+        else $error("bank_wing: drain request load with its clock gate closed");
+    end
   end
 
   // Build the bank slices

@@ -80,6 +80,8 @@ module refill_path
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
   logic [1:0] queue_count;
+  logic [1:0] queue_count_next;
+  logic head_gate_open;
   logic queue_empty;
   logic [REFILL_BEAT_BITS-1:0] entry_data [QUEUE_DEPTH];
   logic [3:0] entry_row [QUEUE_DEPTH];
@@ -207,6 +209,7 @@ module refill_path
   assign head_from_skid = head_free & queue_empty & skid_valid;
   assign head_load = head_from_queue | head_from_skid;
   assign skid_to_queue = skid_valid & ~head_from_skid;
+  assign queue_count_next = queue_count + {1'b0, skid_to_queue} - {1'b0, head_from_queue};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -222,7 +225,16 @@ module refill_path
       if (head_from_queue) begin
         queue_head <= (queue_head == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : queue_head + 2'd1;
       end
-      queue_count <= queue_count + {1'b0, skid_to_queue} - {1'b0, head_from_queue};
+      queue_count <= queue_count_next;
+    end
+  end
+
+  // Open the head gate while a beat is queued or in the skid register
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_gate_open <= 1'b0;
+    end else begin
+      head_gate_open <= store | (queue_count_next != 2'd0);
     end
   end
 
@@ -258,25 +270,35 @@ module refill_path
   end
 
   // Drive the head beat straight from flops, because its copies in the
-  // wings sit at the far ends of the block.
+  // wings sit at the far ends of the block. The gate opens from a register
+  // set a cycle ahead, because head_load waits for the arbiter's pop, and
+  // the head holds while the gate is open without a load.
   clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_gate_open),
     .test_enable(scan_enable),
     .gated_clk(head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (queue_empty) begin
+    if (head_from_skid) begin
       beat_data <= held;
       beat_row <= skid_row;
       beat_plane <= skid_plane;
       beat_completes_plane <= skid_completes;
-    end else begin
+    end else if (head_from_queue) begin
       beat_data <= entry_data[queue_head];
       beat_row <= entry_row[queue_head];
       beat_plane <= entry_plane[queue_head];
       beat_completes_plane <= entry_completes[queue_head];
+    end
+  end
+
+  // Load the head only through an open gate
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!head_load || head_gate_open)
+        else $error("refill_path: head load with its clock gate closed");
     end
   end
 

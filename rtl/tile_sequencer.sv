@@ -65,6 +65,7 @@ module tile_sequencer
   input  logic last_sent,
   input  logic packet_open,
   output logic drain_offer,
+  output logic drain_present,
   output logic drain_rows_ready,
   output logic [3:0][BANKS-1:0] drain_word_mask,
   output logic drain_row_last,
@@ -475,6 +476,7 @@ module tile_sequencer
   );
 
   assign drain_offer = drain_next_present && place_free;
+  assign drain_present = drain_next_present;
   assign drain_rows_ready = rows_to_drain != '0;
 
 endmodule

@@ -152,6 +152,7 @@ module window_buffer
   logic refill_first_odd;
 
   logic place_free;
+  logic drain_present;
   logic [1:0] reserve_place;
   logic last_sent;
   logic packet_open;
@@ -218,6 +219,7 @@ module window_buffer
     .last_sent(last_sent),
     .packet_open(packet_open),
     .drain_offer(drain_offer),
+    .drain_present(drain_present),
     .drain_rows_ready(drain_rows_ready),
     .drain_word_mask(drain_word_mask),
     .drain_row_last(drain_row_last),
@@ -251,6 +253,7 @@ module window_buffer
     .drain_row_last(drain_row_last),
     .tap_present(tap_present),
     .tap_load(tap_load),
+    .tap_gate_open(),
     .tap_grant(tap_grant),
     .fresh_valid(),
     .waited_valid(waited_valid),
@@ -357,6 +360,7 @@ module window_buffer
     .refill_first_odd(refill_first_odd),
     .refill_data(beat_data),
     .drain_offer(drain_offer),
+    .drain_present(drain_present),
     .drain_rows_ready(drain_rows_ready),
     .drain_word_mask(drain_word_mask),
     .drain_row_last(drain_row_last),
@@ -399,6 +403,7 @@ module window_buffer
     .refill_first_odd(refill_first_odd),
     .refill_data(beat_data),
     .drain_offer(drain_offer),
+    .drain_present(drain_present),
     .drain_rows_ready(drain_rows_ready),
     .drain_word_mask(drain_word_mask),
     .drain_row_last(drain_row_last),
