@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
-second reading of the revised plan added the cases R1 to R4. The last column
-names the bench run or flow run that covers the finding.
+second reading of the revised plan added the cases R1 to R4. Sign-off runs
+r12 and r13 after the RTL freeze added F1 and F2. The last column names the
+bench run or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +102,13 @@ names the bench run or flow run that covers the finding.
      - medium
      - After a core reset the status request stays low and the transfer register unchanged for 64 core cycles, then the core waits for the acknowledge to be low.
      - Bench ``core_handshake`` (64 resets of 3 cycles at offsets 0 to 63; every ``STATUS`` read equals a value the core had)
+   * - F1
+     - Registers held bits that never change. In run r13 the D pins of 208 ``beat_data`` flops (the low fraction bits of widened binary16 points) hung on one TIELO cell with 0.61 ns of slew against 0.32 ns, and in runs r12 and r13 the rtl check stopped on the constant tile column bits listed under ``[[retimed]]``.
+     - medium
+     - Refill registers hold 19 bits a point and the wings put the zeros back. Tile columns hold their upper three bits and the lag start its upper seven. The synthesis ``keep`` and the ``[[retimed]]`` entry were removed.
+     - ``make check-constant-flops`` on ``make synth`` (208 flops on the freeze netlist, none after), ``make check-constant-flops-selftest``, ``make bench``. No layout run yet
+   * - F2
+     - The enables of the refill head gate and the wings' tap, refill and drain request gates waited for same-cycle grants, while the gates see the clock 140 to 200 ps early. In run r12 setup repair started from -118.8 ps at the head gate's enable and added 5,266 hold buffers.
+     - medium
+     - Each of the four gates takes its enable from a register set a cycle earlier, true whenever a load can happen. The registers behind it load only on the exact load, and an assertion checks that no load comes while the enable is low.
+     - ``make bench`` with the new assertions, CI's sign-off function run (bench, coverage, mutants), ``make four-state-rtl four-state-synth``. No layout run yet

@@ -326,6 +326,10 @@ Every datapath register group with an enable has its own ``clock_gate``,
 whose test enable is ``scan_enable``: the bank command and read data
 registers, the wing and tap registers, the write-back registers, the refill
 buffer and the drain places and output stage. Control state is never gated.
+No gate's enable waits for a grant of its own cycle. Where a load depends on
+such a grant, the gate opens from a register that is set a cycle earlier
+whenever the load can happen, and the registers behind it load only on the
+exact load.
 ``scan_enable`` also holds every SRAM's chip enable low.
 
 Each reset pin drives only its ``reset_synchronizer``, two flops without a
@@ -421,12 +425,152 @@ utilization gave it. Coverage runs in CI from the freeze on. A later RTL
 change needs a reason from a report, a review or a failing test, and that
 reason goes into its commit message.
 
-Changes after the freeze have been to synthesis and the flow, not to the RTL.
-One RTL change has a reason but has not been made. The clock gates see the
-clock 140 to 200 ps ahead of their registers, and the enables of the refill
-head gate and the wings' request gates come from same-cycle grants. The
-repairs close these gating checks with SLVT cells and hold buffers.
-Registering the enables a cycle earlier would remove the cause. It is left
-for a later pass, since it changes the cycle in which each gate opens and
-needs the bench and a full run again.
+After the freeze, synthesis and the flow changed first. Two RTL changes
+followed, each with its reason in sign-off runs r12 and r13. Neither changes
+what is seen at the ports. The bench (``make bench``) passes on both with the
+same figures as before: 128 tile cycles, a tap latency of 5 cycles and
+write-back readability in 4 cycles, which is at its bound.
 
+Registers that held constants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run r13 the D pins of 208 ``beat_data`` flops hung on one TIELO cell, with
+0.61 ns of slew against the 0.32 ns limit. In runs r12 and r13 the rtl check
+stopped on the tile column bits that were listed under ``[[retimed]]``. Each
+case was a register that held bits which never change. Widening leaves the 13
+low fraction bits of every refill point zero. A tile column of the tap and
+write-back generators starts at 2 * ``BANKS`` - 2 or 2 * ``BANKS`` - 1 and
+steps by four modulo 2 * ``BANKS``, which is a multiple of four, so its two
+low bits stay as they started. The lag start, 1 - 2 * ``ROWS``, is always odd.
+
+The refill queue entries, the head register ``beat_data`` and the wings'
+refill slot registers now hold 19 bits a point (sign, exponent and the upper
+10 fraction bits), so the head carries 304 bits to the wings instead of 512.
+Each wing puts the zeros back in front of its bank write select. Each tile
+column holds its upper three bits and takes the low two from the first column,
+which must stay unchanged while a sweep runs. The lag start holds its upper
+seven bits. The synthesis ``keep`` of ``u_sequencer.lag_start`` and the
+``[[retimed]]`` entry in the sign-off configuration were removed with them.
+
+``make check-constant-flops`` lists every flop of the synthesized netlist
+whose D input is a tie cell, a literal or an undriven net, and fails if there
+is one. On the freeze netlist it lists the 208 ``beat_data`` flops. On the
+current one it lists none. ``make check-constant-flops-selftest`` shows it
+failing on a small netlist in ``tests/cases``.
+
+Clock gates with late enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates see the clock 140 to 200 ps ahead of their registers. The
+enables of the refill head gate and of the wings' tap, refill and drain
+request gates depended on grants made in the same cycle. In run r12 the
+tree stage's setup repair started from -118.8 ps at the head gate's enable,
+and the flow added 5,266 hold buffers.
+
+Each of these four gates now takes its enable from a register that is set a
+cycle earlier. Where the exact load depends on the grant of its own cycle,
+the register holds a condition that is true whenever the load can happen. The
+registers behind the gate still load only on the exact load and hold their
+value otherwise. An assertion beside each gate checks that the load never
+comes while the gate's enable is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gate
+     - Enable at the freeze
+     - Enable now
+   * - ``u_refill_path.u_head_gate``
+     - ``head_load``, which depends on the central arbiter's pop in the same cycle
+     - ``head_gate_open``, a register set when a beat is queued or in the skid register
+   * - ``u_tap_request_gate`` in each wing
+     - ``tap_load``, which depends on the tap grant in the same cycle
+     - ``tap_gate_open``, a register in the wing's arbiter copy, set while the next tap request is valid or absent
+   * - ``u_refill_gate`` in each wing
+     - ``refill_load``, which depends on the tap and write-back grants in the same cycle
+     - ``refill_offer``, the refill head's valid register
+   * - ``u_drain_request_gate`` in each wing
+     - ``drain_load``, which depends on the grants and on ``row_written`` in the same cycle
+     - ``drain_present``, the drain generator's register that holds the next drain beat
+
+The other gates were left as they were, because none of their enables waits
+for a grant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gate
+     - Enable
+     - Source
+   * - ``u_fresh_gate`` in each wing
+     - ``writeback_accept``
+     - logic on registers of ``u_writeback_input``
+   * - ``u_waited_gate`` in each wing
+     - ``fresh_valid``
+     - a register of the wing's arbiter copy
+   * - ``g_bank[*].u_address_gate``
+     - ``bank_request``
+     - logic on the arbiter's registered requests
+   * - ``g_bank[*].u_data_gate``
+     - ``bank_write_request``
+     - logic on the arbiter's registered requests
+   * - ``g_bank[*].u_read_gate``
+     - ``read_pending``
+     - a register
+   * - ``u_slot_gate`` and ``u_drain_gate`` in each wing
+     - the third stage of the slot and drain grants
+     - logic on registers
+   * - ``u_refill_path.g_entry[*].u_entry_gate``
+     - ``skid_valid`` and the queue tail
+     - logic on registers
+   * - ``u_refill_path.u_skid_gate``
+     - ``store``
+     - ``refill_tvalid`` at the pin with the ready and framing registers
+   * - ``u_drain_path`` convert gates and ``g_place[*].g_slot[*].u_slot_gate``
+     - words in flight and their places
+     - logic on registers
+   * - ``u_drain_path.u_output_gate`` and ``u_spare_gate``
+     - ``output_load`` and ``spare_load``
+     - ``drain_tready`` at the pin with registers, as the interface requires
+   * - ``u_tap_assembly.u_tap_gate``
+     - ``bundle_valid``
+     - a register
+   * - ``u_writeback_input.u_input_gate``
+     - ``writeback_valid``
+     - the pin
+
+Synthesis after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counts below come from ``make synth`` with 10 banks at 943 ps. The area
+includes the ten SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Flops
+     - Clock gates
+     - Area (um2)
+   * - At the freeze, with the register-keeping synthesis
+     - 48,926
+     - 10,383
+     - 67
+     - 20,151.2
+   * - Constant registers removed (commit 604a7a1)
+     - 46,552
+     - 9,965
+     - 67
+     - 19,820.2
+   * - Gate enables from registers (commit 6598fbf)
+     - 47,349
+     - 9,968
+     - 67
+     - 19,955.3
+
+The second change adds three flops (one ``head_gate_open`` and one
+``tap_gate_open`` in each wing) and about 800 cells, which are the hold
+multiplexers in front of the head and request registers. No layout run has
+been made from these changes yet, so the slew, the gate enable slack and the
+hold buffer count above are still the figures of runs r12 and r13.
