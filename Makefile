@@ -46,6 +46,8 @@ ci:
 	$(PYTHON) model/window_buffer_model.py check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
+	$(MAKE) check-constant-flops
+	$(MAKE) check-constant-flops-selftest
 	$(MAKE) check-flow
 	$(MAKE) check-flow-selftest
 	$(MAKE) check_floorplan
