@@ -100,7 +100,9 @@ set clock_slew_buffers 0
 # Upsize each clock driver whose sinks see a slew above limit_ps at the slow corner.
 # Sign-off judges the clock pins at the typical corner, where slews are lower.
 # Returns the number of drivers resized; the caller legalizes the placement.
-proc repair_clock_slew {limit_ps {passes 4}} {
+# With allow_buffers 0, a driver at the top of its steps is only reported, so that no clock net without
+# parasitics appears in a session that times on extracted ones (EST-0027 in run r12's ECO).
+proc repair_clock_slew {limit_ps {passes 4} {allow_buffers 1}} {
   set resized 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
@@ -124,6 +126,10 @@ proc repair_clock_slew {limit_ps {passes 4}} {
       set master [[$driver getMaster] getName]
       set stronger [stronger_clock_driver $master]
       if {$stronger eq ""} {
+        if {!$allow_buffers} {
+          puts [format "clock slew: %s %s at the top of its steps, %.1f ps at %d sinks, left" [$driver getName] $master $slew [llength $sinks]]
+          continue
+        }
         # The wire, not the driver, limits the edge: give the slow sinks a buffer of their own
         buffer_slow_clock_sinks $driver $sinks $limit_ps
         incr changed
@@ -192,4 +198,192 @@ proc report_clock_slew_worst {} {
     error "clock slew: no clock sink found"
   }
   puts [format "clock slew: worst sink slew %.1f ps at %s" $worst $worst_pin]
+}
+
+# Split a list of {iterm x y} into count groups of near-equal size by bisection along the wider side
+proc bisect_sinks {sinks count} {
+  if {$count <= 1 || [llength $sinks] <= 1} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set first_count [expr {$count / 2}]
+  set split [expr {int(round(double([llength $sorted]) * $first_count / $count))}]
+  return [concat \
+    [bisect_sinks [lrange $sorted 0 [expr {$split - 1}]] $first_count] \
+    [bisect_sinks [lrange $sorted $split end] [expr {$count - $first_count}]]]
+}
+
+# Give each clock gate with more than max_sinks registers a copy for every group of nearby registers
+proc split_clock_gates {max_sinks} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set count [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
+    if {$count <= 1} continue
+    set groups [bisect_sinks $sinks $count]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set enable_net [[$gate findITerm ENA] getNet]
+    set test_net [[$gate findITerm SE] getNet]
+    set index 0
+    foreach group $groups {
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      if {$index == 0} {
+        $gate setLocation $x $y
+        incr index
+        continue
+      }
+      set name "[$gate getName]_part$index"
+      set copy [odb::dbInst_create $block $master $name]
+      set copy_net [odb::dbNet_create $block "${name}_gclk"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm CLK] connect $clock_net
+      [$copy findITerm ENA] connect $enable_net
+      [$copy findITerm SE] connect $test_net
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+      incr added
+    }
+    puts [format "clock gates: %s split into %d gates of about %d registers" [$gate getName] $count [expr {[llength $sinks] / $count}]]
+  }
+  puts "clock gates: $added copies added"
+  return $added
+}
+
+# Clock buffers and gates among the loads of a net, and the register pins
+proc clock_net_loads {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master] || [string match INV* $master]} {
+      lappend buffers [$iterm getInst]
+    } else {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+
+# Leaf nets below a net, through buffers only
+proc leaf_nets_below {net} {
+  lassign [clock_net_loads $net] buffers registers
+  if {[llength $buffers] == 0} {
+    return [list $net]
+  }
+  set leaves {}
+  foreach buffer $buffers {
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set below [[$buffer findITerm Y] getNet]
+    if {$below eq "NULL"} continue
+    lappend leaves {*}[leaf_nets_below $below]
+  }
+  return $leaves
+}
+
+# Move each register that the tree left on a net of buffers to the nearest leaf net below it
+proc move_registers_to_leaves {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lassign [clock_net_loads $net] buffers registers
+    if {[llength $buffers] == 0 || [llength $registers] == 0} continue
+    set leaves [leaf_nets_below $net]
+    if {[llength $leaves] == 0} continue
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      set best inf
+      foreach leaf $leaves {
+        foreach other [$leaf getITerms] {
+          if {![$other isOutputSignal]} continue
+          lassign [$other getAvgXY] found driver_x driver_y
+          set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+          }
+        }
+      }
+      if {$nearest eq ""} continue
+      $iterm disconnect
+      $iterm connect $nearest
+      incr moved
+      puts [format "clock leaves: %s/%s from %s to %s (driver %.1f um away)" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$net getName] [$nearest getName] [expr {$best / [$block getDbUnitsPerMicron]}]]
+    }
+  }
+  puts "clock leaves: $moved registers moved to leaf nets"
+  return $moved
+}
+
+# Clock arrival of each gate against the mean arrival of its registers, at the slow corner, late
+proc report_gate_arrivals {} {
+  set block [ord::get_db_block]
+  set offsets {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gate_pin [get_pins [$gate getName]/CLK]
+    set gate_arrival [clock_arrival $gate_pin]
+    set sum 0.0
+    set count 0
+    foreach leaf [leaf_nets_below [[$gate findITerm GCLK] getNet]] {
+      lassign [clock_net_loads $leaf] buffers registers
+      foreach iterm $registers {
+        set arrival [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        if {$arrival eq ""} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+    if {$count == 0 || $gate_arrival eq ""} continue
+    lappend offsets [list [expr {$sum / $count - $gate_arrival}] [$gate getName] $count]
+  }
+  set offsets [lsort -real -index 0 $offsets]
+  set values [lmap entry $offsets {lindex $entry 0}]
+  puts [format "gate arrivals: %d gates, registers after their gate by %.1f to %.1f ps, mean %.1f" [llength $offsets] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  foreach entry [lrange $offsets end-9 end] {
+    puts [format "gate arrivals:   %6.1f ps  %s (%d registers)" {*}$entry]
+  }
+}
+
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "*slow*" [$path tag]]} continue
+    lappend found [sta::time_sta_ui [$path arrival]]
+  }
+  $paths finish
+  if {![llength $found]} { return "" }
+  return [tcl::mathfunc::max {*}$found]
 }

@@ -34,6 +34,15 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_partners] SRAM clock pins taken off the tree"
 
+# Give each large clock gate a copy beside every group of about 32 of its registers
+# A gate with a few hundred registers gets a deep tree of its own below it, so it sees the clock well
+# ahead of its registers, and its enable's setup check loses that much. On this placement the tree
+# builder still puts two buffer levels below each copy, but the gates led their registers by 94 ps on
+# average, against 116 ps with the whole gates, and the worst setup slack after the tree rose by 17 ps.
+split_clock_gates 32
+detailed_placement
+global_connect
+
 # Build both trees
 # The trunk from the west pin to the core tree's root near the center gets the strongest buffer.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
@@ -59,6 +68,11 @@ dict for {inst partners} $sram_partners {
     [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
 }
 
+# Move the registers that the tree left on a net of buffers to the nearest leaf net below it
+# In run r12 a write-back input register hung on an upper level of its gate's tree, clocked 60.6 ps
+# ahead of the mean, which the port skew limit of 47.15 ps does not allow.
+move_registers_to_leaves
+
 # Legalize the tree buffers
 detailed_placement
 
@@ -75,6 +89,7 @@ read_sdc constraints/window_buffer_flow.sdc
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
+report_gate_arrivals
 
 # Repair setup at the slow corner, where SLVT may replace LVT on critical paths
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]

@@ -3,8 +3,8 @@
 # Closes what detailed routing left open, on extracted parasitics: clock drivers whose sinks see a slow
 # edge, setup at the slow corner and hold at the fast one (with the SRAM inputs' extra margin). Cells that
 # the repair does not touch stay where they are; new and resized cells are legalized around them, the nets
-# whose pins changed are routed globally again, and the design is written with its guides and no signal
-# wires for a whole detailed route (flow/eco_route.tcl).
+# whose pins changed are routed globally again, and the design is written with those nets' wires dropped
+# for the detailed route (flow/eco_route.tcl).
 
 source flow/setup.tcl
 source flow/report.tcl
@@ -64,11 +64,11 @@ global_route -start_incremental
 # Repairs: the clock drivers first, then setup and hold on the changed tree
 # Run r10 repaired the clock drivers last, at a 62 ps limit: clock slew then passed, but hold missed by
 # up to 9.5 ps at four registers behind the branches that it had changed. Here the timing repairs see
-# those branches. A resized driver keeps its extracted wire; a clock buffer built by the clock repair
-# drives a net without extracted parasitics, timed with its pin loads alone.
+# those branches. Drivers are only resized, since a resized driver keeps its extracted wire, while a new
+# clock buffer would drive a net without parasitics (EST-0027 in run r12).
 # 62 ps at the slow corner: run r09's sign-off read 68.5 ps at the typical corner on sinks that its ECO
 # had left at 75.5 ps at the slow corner, and the limit is 60 ps at the typical corner.
-repair_clock_slew 62
+repair_clock_slew 62 4 0
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 # Repair setup by sizing and Vt swaps alone. In run r12 rebuffering stopped the stage with RSZ-0074
@@ -134,11 +134,11 @@ global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 set summary "[llength $touched] cells new or resized, $removed removed, [dict size $nets] nets changed"
 puts "eco: $summary"
 
-# Drop every signal wire and keep the global route's guides for a whole detailed route in a session of
-# its own. Rerouting only the changed nets in this session stopped with a segmentation fault 12 minutes
-# into detailed_route (run r09, 32.9 GB); a whole route from guides is the route stage's proven path.
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
+# Drop the wires of the changed nets, keeping the global route's guides, for a detailed route in a
+# session of its own. Run r09 rerouted the changed nets in the repair session itself and stopped with a
+# segmentation fault 12 minutes into detailed_route (32.9 GB); the route stage's session is the one
+# that has always finished. If that route fails, flow/eco_route.tcl is run again with every wire dropped.
+foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -20,7 +20,7 @@ FLOW_PLACE_DENSITY ?= 0.60
 export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY
 
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
-OPENROAD_ROUTE ?= openroad -no_init -no_splash -exit -threads 8
+OPENROAD_ROUTE ?= openroad -no_init -no_splash -exit -threads 12
 KLAYOUT ?= klayout
 YOSYS ?= yosys
 TIMED = /usr/bin/time -f '%e s, %M kB' -o $(FLOW_OUT)/$(1).time
@@ -101,7 +101,7 @@ $(FLOW_OUT)/global_route.inputs: $(FLOW_OUT)/4_cts.odb FORCE
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.inputs
 	$(call TIMED,global_route) $(OPENROAD) -log $(FLOW_OUT)/global_route.log flow/global_route.tcl > /dev/null
 
-# Detailed route on 8 threads
+# Detailed route on 12 threads
 $(FLOW_OUT)/route.inputs: $(FLOW_OUT)/5_1_grt.odb FORCE
 	$(call record_inputs,$< flow/route.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
@@ -115,12 +115,16 @@ $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/5_2_route.odb FORCE
 $(FLOW_OUT)/5_3_eco_grt.odb: $(FLOW_OUT)/eco.inputs
 	$(call TIMED,eco) $(OPENROAD) -log $(FLOW_OUT)/eco.log flow/eco.tcl > /dev/null
 
-# Whole detailed route of the repaired design on 8 threads
+# Detailed route of the repaired design
 $(FLOW_OUT)/eco_route.inputs: $(FLOW_OUT)/5_3_eco_grt.odb FORCE
 	$(call record_inputs,$< $(FLOW_OUT)/eco_summary.txt flow/eco_route.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
+# The changed nets first; if that route fails, the whole design from its guides, with the first log kept
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco_route.inputs
-	$(call TIMED,eco_route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/eco_route.log flow/eco_route.tcl > /dev/null
+	$(call TIMED,eco_route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/eco_route.log flow/eco_route.tcl > /dev/null || \
+	  { mv $(FLOW_OUT)/eco_route.log $(FLOW_OUT)/eco_route_incremental.log; \
+	    echo "eco route: the incremental route failed (eco_route_incremental.log), routing the whole design"; \
+	    FLOW_ECO_WHOLE=1 $(call TIMED,eco_route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/eco_route.log flow/eco_route.tcl > /dev/null; }
 
 # Setup touch-up by Vt swaps on the routed design, with no cell moved and no wire changed
 $(FLOW_OUT)/vt_swap.inputs: $(FLOW_OUT)/5_3_eco.odb FORCE

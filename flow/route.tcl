@@ -11,8 +11,8 @@ read_sdc constraints/window_buffer_flow.sdc
 apply_design_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Route on 8 threads, within the layers set above
-set_thread_count 8
+# Route on 12 threads, within the layers set above
+set_thread_count 12
 detailed_route -output_drc $out/route_drc.rpt -output_maze $out/route_maze.log \
   -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
