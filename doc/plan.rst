@@ -123,7 +123,7 @@ gives every pair's count and the waits.
      - 6, 4
      - 128
    * - 7
-     - 3, 0
+     - 4, 0
      - 128
      - 4, 1
      - 128
@@ -173,7 +173,7 @@ gives every pair's count and the waits.
      - 1, 7
      - 128
    * - 17
-     - 3, 0
+     - 5, 7
      - 129
      - 1, 7
      - 128

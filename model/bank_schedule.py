@@ -12,8 +12,8 @@ REFILL_BUFFER_BEATS = 4
 DRAIN_PLACES = 3
 DRAIN_OUTPUT_BEATS = 2
 
-# A drain word granted in G is written into its place at the end of G + 5.
-DRAIN_WORD_DELAY = 6
+# A drain word granted in G is written into its place at the end of G + 6.
+DRAIN_WORD_DELAY = 7
 
 LOSS_CAUSES = (
     "waited write-back",
@@ -319,6 +319,12 @@ class SweepModel:
             busy = 0
             drain_wings = 0
 
+            # Count the refill beats and started tiles before this cycle's moves. refill_tready
+            # is registered from them, so a beat that leaves for the wings now frees its place
+            # only for the cycle after next.
+            refill_committed = len(refill_buffer) + (refill_skid is not None)
+            tiles_started_before = tiles_started
+
             # check the bundle in the request register against its dependencies
             request = None
             held_by = None
@@ -386,11 +392,12 @@ class SweepModel:
 
             # send a drain beat, then move a complete beat to the output stage
             places_used = len(drain_fifo)
+            output_held = len(drain_output)
             if drain_output and self.drain_ready(cycle):
                 drain_beats.append((drain_output.popleft(), cycle))
                 if drain_beats[-1][0] == beat_count - 1:
                     break
-            if drain_fifo and len(drain_output) < DRAIN_OUTPUT_BEATS:
+            if drain_fifo and output_held < DRAIN_OUTPUT_BEATS:
                 front = drain_fifo[0]
                 if front.words == 4 and front.ready_cycle <= cycle:
                     drain_output.append(drain_fifo.popleft().beat)
@@ -424,15 +431,16 @@ class SweepModel:
             if refill_skid is not None:
                 refill_buffer.append(refill_skid)
                 refill_skid = None
-            if refill_ready and self.refill_valid(cycle):
+            taken = refill_ready and self.refill_valid(cycle)
+            if taken:
                 refill_skid = refill_offered
                 refill_taken.append(cycle)
                 refill_offered += 1
 
             # register refill_tready for the next cycle
             plane = refill_offered // rows
-            plane_allowed = plane < 2 or tiles_started >= plane - 1
-            room = len(refill_buffer) + (refill_skid is not None) < REFILL_BUFFER_BEATS
+            plane_allowed = plane < 2 or tiles_started_before >= plane - 1
+            room = refill_committed + taken < REFILL_BUFFER_BEATS
             refill_ready = refill_offered < beat_count and plane_allowed and room
 
             if self.stop_tile is not None and first_grant[self.stop_tile] != NEVER:

@@ -228,11 +228,12 @@ def write_record(path, rows):
         model's ``check`` command shows both 8 and 9."""))
 
     blocks.append("Timing in the model\n-------------------")
-    blocks.append(paragraph("""The plan leaves some cycle details to the design. The model takes
-        them as follows, and the RTL must match them for the bench to see the same
-        counts."""))
+    blocks.append(paragraph("""The plan fixes these cycles in its sections on issue rules and the
+        pipeline. The model takes them as follows, and the testbench holds every sweep
+        that the model can represent to the model's figures."""))
     timing = [
-        ["refill_tready high", "at most 3 beats in buffer and skid after the last edge"],
+        ["refill_tready high in t + 1", "at most 3 beats in buffer and skid at the start of t, with a beat taken in t"],
+        ["refill_tready high for plane m >= 2", "from the second cycle after tile m - 2's first grant"],
         ["refill beat taken at the pins", "t"],
         ["beat written to the refill buffer", "end of t + 1"],
         ["beat copied into the wings, requests its banks", "t + 3 at the earliest"],
@@ -245,8 +246,9 @@ def write_record(path, rows):
         ["earliest grant of a bundle that reads it", "cycle after the write-back's grant"],
         ["drain head requests its banks", "cycle after the row's last write-back grant"],
         ["drain word granted", "D"],
-        ["drain word in its reserved place", "D + 6"],
-        ["beat to the output stage", "once all four words are in place"],
+        ["drain word written into its reserved place", "end of D + 6"],
+        ["beat to the output stage", "D + 7, if the stage held at most one beat at the start of the cycle"],
+        ["beat at the drain pins", "D + 8 at the earliest"],
     ]
     blocks.append(rst_table(["event", "cycle"], timing))
     paired = {banks: by_key[(banks, 12)]["paired_writebacks"] for banks in BANK_COUNTS}
@@ -304,11 +306,11 @@ def sweep_violations(result):
         if level >= 2 and grant <= result.writeback_grant_cycle[index - 2 * rows]:
             fail(f"bundle {index} granted before the write-back it reads")
 
-    # refill plane gate
+    # refill plane gate, from the second cycle after the tile's first grant
     for plane in range(2, config.tiles):
         taken = result.refill_taken[plane * rows]
-        if taken <= result.first_grant[plane - 2]:
-            fail(f"refill plane {plane} taken in {taken} before tile {plane - 2} started")
+        if taken < result.first_grant[plane - 2] + 2:
+            fail(f"refill plane {plane} taken in {taken}, less than 2 cycles after tile {plane - 2} started")
 
     # drain plane gate for the last level
     for tile in range(config.fragments, config.tiles):

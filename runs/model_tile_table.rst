@@ -28,23 +28,23 @@ With 8 banks:
 ==========  ======  ======  ======  =====  =====  ======
 ROUND_TRIP  STRIDE  OFFSET  cycles  waits  pairs  worst
 ==========  ======  ======  ======  =====  =====  ======
-4           4       2       128.00  0.0    5      225.62
+4           4       2       128.00  0.0    5      226.00
 5           2       0       128.00  0.0    2      224.00
-6           4       5       128.00  39.0   4      227.50
-7           3       0       128.00  0.0    4      224.00
-8           4       2       128.00  0.0    3      222.88
+6           4       5       128.00  39.0   4      227.00
+7           4       0       128.00  0.0    3      224.00
+8           4       2       128.00  0.0    3      223.00
 9           4       3       131.00  3.0    5      226.00
-10          4       5       128.00  51.0   4      223.75
-11          4       0       128.00  0.0    5      222.00
+10          4       5       128.00  51.0   4      224.00
+11          4       0       128.00  0.0    5      223.00
 12          4       2       128.00  0.0    5      223.12
 13          6       0       128.00  0.0    2      223.00
-14          2       2       128.00  40.0   4      224.00
-15          4       0       128.00  0.0    3      223.00
-16          4       2       128.00  0.0    3      222.75
-17          3       0       129.00  20.4   2      223.00
+14          2       2       128.00  40.0   4      223.00
+15          4       0       128.00  0.0    4      223.00
+16          4       2       128.00  0.0    2      223.25
+17          5       7       129.00  2.0    3      223.00
 18          4       5       128.00  75.0   2      223.00
 19          4       2       128.00  24.0   1      223.00
-20          4       2       128.00  0.0    3      222.00
+20          4       2       128.00  0.0    3      223.00
 21          2       0       128.00  4.0    1      223.00
 22          4       5       128.00  87.0   3      223.00
 23          4       0       128.00  0.0    3      223.00
@@ -59,24 +59,24 @@ ROUND_TRIP  STRIDE  OFFSET  cycles  waits  pairs  worst
 4           4       5       128.00  0.0    11     215.00
 5           4       8       131.00  3.0    22     216.00
 6           6       4       128.00  18.0   18     215.00
-7           4       1       128.00  0.0    22     215.00
+7           4       1       128.00  0.0    22     218.00
 8           3       7       128.00  0.0    21     215.00
 9           2       1       128.00  0.0    21     216.00
 10          2       2       128.00  0.0    15     216.00
 11          2       2       128.00  0.0    19     215.00
-12          2       5       128.00  0.0    22     215.00
-13          2       3       128.00  0.0    20     215.00
-14          4       5       128.00  0.0    18     215.00
+12          2       5       128.00  0.0    23     215.00
+13          2       3       128.00  0.0    20     216.00
+14          4       5       128.00  0.0    17     215.00
 15          1       7       128.00  0.0    11     215.00
-16          1       7       128.00  0.0    23     216.00
+16          1       7       128.00  0.0    24     215.00
 17          1       7       128.00  0.0    21     216.00
 18          1       7       128.00  0.0    17     216.00
 19          1       0       128.00  0.0    18     216.00
-20          2       2       128.00  0.0    21     216.00
-21          2       2       128.00  0.0    22     216.00
+20          2       2       128.00  0.0    21     215.00
+21          2       2       128.00  0.0    21     216.00
 22          2       5       128.00  0.0    19     216.00
 23          2       3       128.00  0.0    22     217.00
-24          4       5       128.00  0.0    19     216.50
+24          4       5       128.00  0.0    19     216.00
 ==========  ======  ======  ======  =====  =====  ======
 
 The slowest round trip needs 131.00 cycles per tile, against the
@@ -111,8 +111,8 @@ BANKS  STRIDE  OFFSET  cycles  waited write-back  aged word  write-back dependen
 10     5       1       128.00  0.00               0.00       0.00                   0.00               0.00
 10     6       1       128.00  0.00               0.00       0.00                   0.00               0.00
 10     7       2       128.00  0.00               0.00       0.00                   0.00               0.00
-10     8       1       131.00  3.00               0.00       0.00                   0.00               0.00
-10     9       5       128.00  0.00               0.00       0.00                   0.00               0.00
+10     8       3       131.00  3.00               0.00       0.00                   0.00               0.00
+10     9       4       128.00  0.00               0.00       0.00                   0.00               0.00
 =====  ======  ======  ======  =================  =========  =====================  =================  ================
 
 Write-back to tap distance
