@@ -264,8 +264,12 @@ and in the cycle in which the reset arrives. It is high only while a sweep
 runs, the packet being received is for a plane below ``TILES``, and the
 refill buffer has room. Planes 0 and 1 are taken at once, and plane ``m``
 from 2 on only once tile ``m - 2`` has issued its first bundle, so that refill
-never overwrites a halo word that is still to be read. The DMA sends plane 0, then plane 1, and so on, each
-as one packet of ``ROWS`` beats.
+never overwrites a halo word that is still to be read. At the ports, the
+first beat of plane ``m`` is taken no earlier than three cycles before the
+first bundle of tile ``m - 2`` appears at the tap pins. The DMA sends plane 0,
+then plane 1, and so on, each as one packet of ``ROWS`` beats. The cycle in
+which the buffer has room again is set by the bank schedule, and the plan
+gives it in its pipeline section.
 
 A plane is complete when ``ROWS`` beats have been taken with ``refill_tlast``
 on the last one only, and their words are written. Bundles read a plane only
@@ -288,6 +292,11 @@ is sent exactly once. ``drain_tlast`` marks the last beat of each plane. A
 drain stall of any length loses no data: the sequencer stops issuing bundles
 whose write-backs would overwrite undrained words. ``drain_tvalid`` does not
 wait for ``drain_tready``.
+
+Row ``r`` of a drain packet leaves at the earliest 12 cycles after the later
+write-back of row ``r`` at level ``STEPS`` is at the write-back pins. Its words
+are read only once that write-back is granted, and each wing reads one drain
+word a cycle. The plan's pipeline section gives the cycles in between.
 
 A core reset cuts a drain packet that has begun: ``drain_tvalid`` falls in the
 reset and the rest of the packet is never sent. ``DRAIN_CUT`` in the status

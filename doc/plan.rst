@@ -77,7 +77,10 @@ tiles between two uses of a column read them long before.
 
 Refill plane ``m`` is taken only once tile ``m - 2`` has issued a bundle,
 since plane ``m`` reuses the columns of plane ``m - F``, whose last reader
-is the first level of tile ``m - F + 1``.
+is the first level of tile ``m - F + 1``. The count of started tiles is a
+register, and ``refill_tready`` is registered from it, so ``refill_tready``
+can be high for plane ``m`` from the second cycle after the grant of tile
+``m - 2``'s first bundle.
 
 The drain head takes row ``r`` of plane ``n`` once both write-backs of that
 row at level ``STEPS`` have been granted and the drain FIFO has a free place
@@ -260,10 +263,33 @@ Pipeline
      -
      -
      - into the reserved FIFO place
+   * - G+7
+     -
+     -
+     - beat complete, moves into the output stage
+   * - G+8
+     -
+     -
+     - beat at the drain pins
 
 Refill beats are taken into a skid register at the north edge, widened in one
 cycle and written to a four-beat refill buffer. The head beat of the buffer is
-copied into each wing, where its words wait for their banks.
+copied into each wing, where its words wait for their banks. The wings take
+the next head beat in the cycle in which the last word of the previous one is
+granted.
+
+``refill_tready`` is a register. It is set for cycle ``t + 1`` when the beats
+in the skid register and the refill buffer at the start of cycle ``t``, plus
+a beat taken in cycle ``t``, number fewer than four. A beat that is copied
+into the wings in cycle ``t`` still counts in that cycle, so its place is
+offered again in cycle ``t + 2``.
+
+A drain beat is complete once its last word is in its FIFO place (G+6 in the
+table, for the beat's last grant). In the next cycle it moves into the
+two-beat output stage, but only if the stage held at most one beat at the
+start of that cycle. A beat that leaves the port in a cycle frees its place
+in the stage for the cycle after. The beat then leaves in the first cycle
+with ``drain_tready`` high, G+8 at the earliest.
 
 Units
 -----
