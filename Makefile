@@ -5,10 +5,11 @@ PYTHON ?= python3
 
 .PHONY: model bench function ci check-flow check-flow-selftest early handoff signoff own-checks
 
-# Run the reference model checks and the stride table
+# Run the reference model checks, the stride table and the bench's model figures
 model:
 	$(PYTHON) model/window_buffer_model.py check
 	$(PYTHON) model/window_buffer_model.py table --record runs/model_tile_table.rst
+	$(PYTHON) model/window_buffer_model.py figures --out tb/window_buffer_model_figures.sv
 
 # Run the testbench on the RTL through sign-off
 bench:

@@ -51,6 +51,7 @@
     "top": "window_buffer_tb",
     "files": [
       "tb/window_buffer_tb_pkg.sv",
+      "tb/window_buffer_model_figures.sv",
       "tb/window_buffer_tb.sv"
     ],
     "inc": [],

@@ -192,13 +192,14 @@ class SweepResult:
 class SweepModel:
 
     def __init__(self, config, drain_ready=None, refill_valid=None, check_data=True,
-                 stop_tile=None, cycle_limit=None, bank_map=None):
+                 stop_tile=None, cycle_limit=None, bank_map=None, refill_gaps=None):
         config.validate()
         self.config = config
         self.bank_map = bank_map or BankMap(config)
         self.bundles = sweep_bundles(config, self.bank_map)
         self.drain_ready = drain_ready or (lambda cycle: True)
         self.refill_valid = refill_valid or (lambda cycle: True)
+        self.refill_gaps = refill_gaps or (lambda packet: 0)
         self.check_data = check_data
         self.stop_tile = stop_tile
         self.cycle_limit = cycle_limit or 100 * len(self.bundles) + 10000
@@ -238,6 +239,7 @@ class SweepModel:
         waited_writeback = None
 
         refill_offered = 0
+        refill_next_offer = 0
         refill_ready = False
         refill_skid = None
         refill_buffer = deque()
@@ -431,11 +433,15 @@ class SweepModel:
             if refill_skid is not None:
                 refill_buffer.append(refill_skid)
                 refill_skid = None
-            taken = refill_ready and self.refill_valid(cycle)
+            taken = refill_ready and cycle >= refill_next_offer and self.refill_valid(cycle)
             if taken:
                 refill_skid = refill_offered
                 refill_taken.append(cycle)
                 refill_offered += 1
+
+                # hold the next packet back by its gap
+                if refill_offered % rows == 0:
+                    refill_next_offer = cycle + 1 + self.refill_gaps(refill_offered // rows - 1)
 
             # register refill_tready for the next cycle
             plane = refill_offered // rows

@@ -3,11 +3,13 @@
 module window_buffer_tb;
 
   import window_buffer_tb_pkg::*;
+  import window_buffer_model_figures::*;
 
   localparam int DRAIN_HIGH = 0;
   localparam int DRAIN_TOGGLE = 1;
   localparam int DRAIN_RANDOM = 2;
   localparam int DRAIN_LOW = 3;
+  localparam int DRAIN_PLANNED = 4;
 
   localparam int REFILL_BURST = 0;
   localparam int REFILL_RANDOM = 1;
@@ -148,8 +150,8 @@ module window_buffer_tb;
   bit refill_packet_open;
   int refill_mode;
   int refill_duty;
-  int refill_gap_max;
   int refill_gap_left;
+  int sweep_packets;
   int half_corner_index;
   logic [255:0] taken_beats [$];
   int plane_deadline_tile [$];
@@ -159,6 +161,7 @@ module window_buffer_tb;
 
   // drain sink
   int drain_mode;
+  int drain_plan;
   int drain_plane;
   int drain_row;
   bit drain_offered;
@@ -166,6 +169,19 @@ module window_buffer_tb;
   logic [255:0] drain_held_data;
   logic drain_held_last;
   int drain_beats_taken;
+
+  // timing of the running sweep against the model
+  string sweep_unmodelled;
+  int sweep_drain_mode;
+  int sweep_drain_plan;
+  int sweep_refill_mode;
+  longint first_beat_cycle;
+  longint first_bundle_cycle;
+  longint bundle_cycle_sum;
+  longint drain_cycle_sum;
+  longint last_drain_cycle;
+  int sweeps_compared;
+  int sweeps_not_compared;
 
   // expected core status, and the values it has taken while recorded
   logic [4:0] status_value;
@@ -282,6 +298,7 @@ module window_buffer_tb;
     drive_refill(reset_now, reset_ended);
     drive_writeback(reset_now, reset_ended);
     check_plane_deadlines();
+    watch_stimulus();
     if (reset_first) apply_core_reset();
     track_idle(reset_now);
     if (status_recording) record_status();
@@ -383,6 +400,8 @@ module window_buffer_tb;
 
     // record timing and the bank that the bundle starts on
     bundle_cycle[bundles_seen] = core_cycle;
+    if (bundles_seen == 0) first_bundle_cycle = core_cycle;
+    bundle_cycle_sum += core_cycle - first_bundle_cycle;
     if (bundles_seen % (2 * int'(sweep.rows) * int'(sweep.steps)) == 0) begin
       tile_first_cycle[tile] = core_cycle;
       tile_first_time[tile] = $realtime;
@@ -410,6 +429,7 @@ module window_buffer_tb;
       if (offslot_request && sweep_active && entry.serial == sweep.serial
           && !(lane_queue.size() > 0 && lane_queue[0].due == 64'(core_cycle + 1))) begin
         offslot_request = 1'b0;
+        not_modelled("a write-back off its slot");
         entry.due = 64'(core_cycle + 1);
         lane_queue.push_front(entry);
         progress($sformatf("lanes: write-back of bundle %0d held one cycle off its slot", entry.bundle));
@@ -421,6 +441,7 @@ module window_buffer_tb;
     end else if (stray_writeback_request || (reset_ended && first_cycle_writeback)) begin
       stray_writeback_request = 1'b0;
       send = 1'b1;
+      if (outstanding > 0) not_modelled("a write-back that a bundle did not ask for");
       progress("lanes: write-back presented with no bundle waiting for it");
     end
     writeback_valid = send;
@@ -529,16 +550,20 @@ module window_buffer_tb;
     beat = refill_queue.pop_front();
     refill_offering = 1'b0;
     refill_packet_open = !beat.last;
-    if (beat.last) refill_gap_left = refill_gap_max > 0 ? $urandom_range(refill_gap_max) : 0;
+    if (beat.last) begin
+      refill_gap_left = (refill_mode == REFILL_PACKET_GAPS) ? refill_gap(sweep_packets) : 0;
+      sweep_packets++;
+    end
     receive_beat(beat);
   endfunction
 
   function automatic void receive_beat(input refill_beat_t beat);
     refill_beats_taken++;
     taken_beats.push_back(beat.data);
+    if (first_beat_cycle < 0) first_beat_cycle = core_cycle;
     if (taken_beats.size() == 1 && planes_complete >= 2) begin
       plane_deadline_tile.push_back(planes_complete - 2);
-      plane_deadline_cycle.push_back(core_cycle + 6);
+      plane_deadline_cycle.push_back(core_cycle + 3);
     end
     if (!beat.last) return;
     if (taken_beats.size() == int'(sweep.rows)) begin
@@ -547,6 +572,10 @@ module window_buffer_tb;
       planes_complete++;
     end else begin
       frame_errors_seen++;
+
+      // Packets discarded ahead of plane 0 only delay the sweep, so the model's sweep starts with the next beat.
+      if (planes_complete == 0) first_beat_cycle = -1;
+      else not_modelled("a refill packet of the wrong length after plane 0");
       status_value[FRAME_ERROR] = 1'b1;
       status_known[FRAME_ERROR] = 1'b1;
       progress($sformatf("refill: packet of %0d beats for plane %0d discarded (ROWS %0d)", taken_beats.size(), planes_complete, sweep.rows));
@@ -565,14 +594,15 @@ module window_buffer_tb;
     end
   endfunction
 
-  // Check that plane m from 2 on follows the first bundle of tile m - 2, which reaches the tap pins one tap latency after its grant.
+  // Check that the first beat of plane m from 2 on is taken at most three cycles before the first
+  // bundle of tile m - 2 reaches the tap pins, that is two cycles or more after its grant.
   function automatic void check_plane_deadlines();
     while (plane_deadline_tile.size() > 0) begin
       if (tile_first_cycle.exists(plane_deadline_tile[0])) begin
         void'(plane_deadline_tile.pop_front());
         void'(plane_deadline_cycle.pop_front());
       end else if (core_cycle > plane_deadline_cycle[0]) begin
-        fail($sformatf("refill plane %0d was taken before tile %0d issued a bundle", plane_deadline_tile[0] + 2, plane_deadline_tile[0]));
+        fail($sformatf("refill plane %0d was taken earlier than three cycles before tile %0d's first bundle at the tap pins", plane_deadline_tile[0] + 2, plane_deadline_tile[0]));
         return;
       end else begin
         break;
@@ -588,6 +618,7 @@ module window_buffer_tb;
       DRAIN_TOGGLE: ready = core_cycle[0];
       DRAIN_RANDOM: ready = 1'($urandom);
       DRAIN_LOW: ready = 1'b0;
+      DRAIN_PLANNED: ready = planned_drain_ready(drain_plan, (first_beat_cycle < 0) ? 0 : core_cycle - first_beat_cycle + 1);
       default: ready = 1'b1;
     endcase
     if (reset_ended) ready = 1'b1;
@@ -615,6 +646,8 @@ module window_buffer_tb;
     // beat taken
     drain_offered = 1'b0;
     drain_beats_taken++;
+    last_drain_cycle = core_cycle - first_bundle_cycle;
+    drain_cycle_sum += last_drain_cycle;
     drain_row++;
     if (drain_row < int'(sweep.rows)) return;
     drain_row = 0;
@@ -625,11 +658,19 @@ module window_buffer_tb;
   function automatic void check_drain_beat();
     int word;
     int key;
+    int source;
     logic [15:0] expected;
     logic [15:0] actual;
 
     if (drain_tlast !== (drain_row == int'(sweep.rows) - 1)) begin
       fail($sformatf("drain plane %0d beat %0d: drain_tlast %0d", drain_plane, drain_row, drain_tlast));
+    end
+
+    // no sooner than 12 cycles after the row's later write-back at the pins
+    source = ((drain_plane * int'(sweep.steps) + int'(sweep.steps) - 1) * int'(sweep.rows) + drain_row) * 2 + 1;
+    if (bundle_cycle.exists(source) && core_cycle < bundle_cycle[source] + longint'(sweep.round_trip) + 12) begin
+      fail($sformatf("drain plane %0d beat %0d appears %0d cycles after its row's later write-back, sooner than 12",
+                     drain_plane, drain_row, core_cycle - bundle_cycle[source] - longint'(sweep.round_trip)));
     end
     for (int q = 0; q < 4; q++) begin
       word = 4 * drain_plane - int'(sweep.steps) + q;
@@ -670,6 +711,16 @@ module window_buffer_tb;
     distance_min = 1 << 30;
     distance_max = -(1 << 30);
     snapshot_round_trip = int'(sweep.round_trip);
+    sweep_unmodelled = "";
+    sweep_drain_mode = drain_mode;
+    sweep_drain_plan = drain_plan;
+    sweep_refill_mode = refill_mode;
+    sweep_packets = 0;
+    first_beat_cycle = -1;
+    first_bundle_cycle = 0;
+    bundle_cycle_sum = 0;
+    drain_cycle_sum = 0;
+    last_drain_cycle = 0;
     status_value[BUSY] = 1'b1;
     status_value[CORE_RESET] = 1'b0;
     status_value[FRAME_ERROR] = 1'b0;
@@ -693,6 +744,91 @@ module window_buffer_tb;
     finished_distance_min = distance_min;
     finished_distance_max = distance_max;
     progress($sformatf("sweep %0d done: %0d bundles and %0d drain beats checked", sweep.serial, bundles_seen, int'(sweep.rows) * int'(sweep.tiles)));
+    compare_with_model();
+  endfunction
+
+  // model comparison
+
+  function automatic int refill_gap(input int packet);
+    return (packet * 53 + 17) % 151;
+  endfunction
+
+  function automatic bit scrambled_bit(input longint cycle);
+    logic [31:0] value;
+
+    value = 32'(cycle) * 32'd1103515245 + 32'd12345;
+    return value[16];
+  endfunction
+
+  function automatic bit planned_drain_ready(input int plan, input longint cycle);
+    if (plan == DRAIN_PLAN_STALL) begin
+      if (cycle < STALL_TOGGLE_FROM) return 1'b1;
+      if (cycle < STALL_LOW_FROM) return cycle[0];
+      if (cycle < STALL_LOW_FROM + STALL_LOW_CYCLES) return 1'b0;
+      if (cycle < STALL_SCRAMBLED_UNTIL) return scrambled_bit(cycle);
+      return 1'b1;
+    end
+    if (plan == DRAIN_PLAN_SCRAMBLED) begin
+      if (cycle >= SCRAMBLED_LOW_FROM && cycle < SCRAMBLED_LOW_FROM + SCRAMBLED_LOW_CYCLES) return 1'b0;
+      return scrambled_bit(cycle);
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic void not_modelled(input string reason);
+    if (sweep_active && sweep_unmodelled == "") sweep_unmodelled = reason;
+  endfunction
+
+  // The model knows burst refill, fixed packet gaps and drain_tready by a fixed plan, nothing
+  // that the test changes on its own events.
+  function automatic void watch_stimulus();
+    if (!sweep_active) return;
+    if (drain_mode != sweep_drain_mode || (drain_mode == DRAIN_PLANNED && drain_plan != sweep_drain_plan)) begin
+      not_modelled("drain_tready changed on the test's own events");
+    end else if (drain_mode != DRAIN_HIGH && drain_mode != DRAIN_PLANNED) begin
+      not_modelled("drain_tready follows the test's own events");
+    end
+    if (refill_mode != sweep_refill_mode || (refill_mode != REFILL_BURST && refill_mode != REFILL_PACKET_GAPS)) begin
+      not_modelled("refill_tvalid with random gaps");
+    end
+  endfunction
+
+  // Hold the sweep's bundle and drain timing to the model's figures, all in cycles from its first bundle at the tap pins.
+  function automatic void compare_with_model();
+    int drain_key;
+    int refill_key;
+    int found;
+    longint measured [4];
+    string names [4] = '{"span to the last tile's first bundle", "sum over the bundles", "last drain beat", "sum over the drain beats"};
+
+    if (sweep_unmodelled != "") begin
+      sweeps_not_compared++;
+      progress($sformatf("sweep %0d not compared with the model: %s", sweep.serial, sweep_unmodelled));
+      return;
+    end
+    drain_key = (sweep_drain_mode == DRAIN_PLANNED) ? sweep_drain_plan : DRAIN_PLAN_HIGH;
+    refill_key = (sweep_refill_mode == REFILL_PACKET_GAPS) ? REFILL_PLAN_GAPS : REFILL_PLAN_BURST;
+    found = -1;
+    for (int i = 0; i < MODEL_SWEEPS; i++) begin
+      if (MODEL_SWEEP[i][0] == BANKS && MODEL_SWEEP[i][1] == int'(sweep.rows) && MODEL_SWEEP[i][2] == int'(sweep.steps)
+          && MODEL_SWEEP[i][3] == int'(sweep.stride) && MODEL_SWEEP[i][4] == int'(sweep.offset)
+          && MODEL_SWEEP[i][5] == int'(sweep.round_trip) && MODEL_SWEEP[i][6] == int'(sweep.tiles)
+          && MODEL_SWEEP[i][7] == drain_key && MODEL_SWEEP[i][8] == refill_key) found = i;
+    end
+    if (found < 0) begin
+      fail($sformatf("no model figures for sweep %0d (ROWS %0d, STEPS %0d, STRIDE %0d, OFFSET %0d, ROUND_TRIP %0d, TILES %0d, drain plan %0d, refill plan %0d)",
+                     sweep.serial, sweep.rows, sweep.steps, sweep.stride, sweep.offset, sweep.round_trip, sweep.tiles, drain_key, refill_key));
+      return;
+    end
+    measured = '{tile_first_cycle[int'(sweep.tiles) - 1] - tile_first_cycle[0], bundle_cycle_sum, last_drain_cycle, drain_cycle_sum};
+    for (int k = 0; k < 4; k++) begin
+      if (measured[k] != longint'(MODEL_SWEEP[found][9 + k])) begin
+        fail($sformatf("sweep %0d, %s: %0d cycles, the model %0d", sweep.serial, names[k], measured[k], MODEL_SWEEP[found][9 + k]));
+      end
+    end
+    sweeps_compared++;
+    progress($sformatf("sweep %0d matches the model: tiles 0 to %0d in %0d cycles, last drain beat %0d cycles after the first bundle",
+                       sweep.serial, sweep.tiles - 1, measured[0], measured[2]));
   endfunction
 
   // core reset arrives
@@ -708,7 +844,9 @@ module window_buffer_tb;
       end
       drop_refill_packets(int'(sweep.serial));
       sweep_active = 1'b0;
-      progress($sformatf("core reset: sweep %0d stopped after %0d bundles, plane %0d beat %0d drained", sweep.serial, bundles_seen, drain_plane, drain_row));
+      sweeps_not_compared++;
+      progress($sformatf("core reset: sweep %0d stopped after %0d bundles, plane %0d beat %0d drained, not compared with the model",
+                         sweep.serial, bundles_seen, drain_plane, drain_row));
     end else if (commit_queue.size() > 0) begin
       commit_queue[0].uncertain = 1'b1;
       progress("core reset: a commit may have been taken before it");
@@ -1176,18 +1314,12 @@ module window_buffer_tb;
     check_status(1'b0, "after the sweep");
   endtask
 
-  // run one sweep and hold the cycles from its first bundle to that of its last tile to the model's
-  task automatic model_span_sweep(input int rows, input int steps, input int stride, input int offset, input int round_trip,
-                                  input int tiles, input int model_span, input string label);
-    int span;
-
-    progress($sformatf("%s: ROWS %0d, STEPS %0d, STRIDE %0d, OFFSET %0d, ROUND_TRIP %0d, %0d tiles against the model",
+  task automatic labelled_sweep(input int rows, input int steps, input int stride, input int offset, input int round_trip,
+                                input int tiles, input string label);
+    progress($sformatf("%s: ROWS %0d, STEPS %0d, STRIDE %0d, OFFSET %0d, ROUND_TRIP %0d, %0d tiles",
                        label, rows, steps, stride, offset, round_trip, tiles));
     configure(rows, steps, stride, offset, round_trip, tiles);
     run_sweep(20000);
-    span = int'(tile_first_cycle[tiles - 1] - tile_first_cycle[0]);
-    progress($sformatf("%s: tiles 0 to %0d took %0d cycles, the model %0d", label, tiles - 1, span, model_span));
-    if (span != model_span) fail($sformatf("tiles 0 to %0d took %0d cycles, the model takes %0d", tiles - 1, span, model_span));
   endtask
 
   task automatic wait_sweep_running(input int serial);
@@ -1310,9 +1442,8 @@ module window_buffer_tb;
     readability = distance_high - tap_latency;
     progress($sformatf("workload: write-back to bundle distance %0d to %0d cycles", distance_low, distance_high));
 
-    // Bundles that wait on write-backs, some of which wait for a bundle. The model's SweepModel
-    // takes 285 cycles from the first grant of tile 0 to that of tile 5, with 8 banks too.
-    model_span_sweep(3, 4, 0, 2, 8, 6, 285, "workload");
+    // bundles that wait on write-backs, some of which wait for a bundle
+    labelled_sweep(3, 4, 0, 2, 8, 6, "workload");
 
     // sustained throughput
     progress("workload: 16 tiles of ROWS 16, STEPS 4, ROUND_TRIP 12, reset skews");
@@ -1365,11 +1496,10 @@ module window_buffer_tb;
     if (frame_errors_seen != 4) fail($sformatf("%0d framing errors seen, 4 sent", frame_errors_seen));
     check_status(1'b0, "after four framing errors");
 
-    // bursts with long gaps between packets
+    // bursts with gaps of up to 150 cycles between packets, which the model repeats
     progress("refill: ROWS 16, bursts with gaps of up to 150 cycles");
     configure(16, 3, 3, 0, 12, 4);
     refill_mode = REFILL_PACKET_GAPS;
-    refill_gap_max = 150;
     run_sweep(20000);
 
     // very sparse refill with a long packet first
@@ -1419,83 +1549,58 @@ module window_buffer_tb;
 
   task automatic test_drain();
     int serial;
+    int target;
     longint stall_start;
     int held_cycles;
-    longint aged_span;
-    longint expected_span;
 
     // a refill word and a drain word that age onto one bank in the same cycle
     progress("drain: ROWS 8, STEPS 4, STRIDE 1, OFFSET 2, ROUND_TRIP 5, aged refill and drain words on one bank");
     configure(8, 4, 1, 2, 5, 6);
     run_sweep(20000);
 
-    // ready high, toggling, a long stall and random, with a stride that starves one bank
-    progress("drain: ROWS 16, STEPS 4, 16 tiles, STRIDE 2");
+    // Ready high, then toggling, low for 2000 cycles and scrambled, by a plan in cycles from the
+    // first refill beat that the model follows too. STRIDE 2 starves one bank of drain reads.
+    progress("drain: ROWS 16, STEPS 4, 16 tiles, STRIDE 2, drain_tready high, toggling, low for 2000 cycles, scrambled");
     configure(16, 4, 2, 0, 12, 16);
-    drain_mode = DRAIN_HIGH;
+    drain_mode = DRAIN_PLANNED;
+    drain_plan = DRAIN_PLAN_STALL;
+    target = sweeps_done + 1;
     start_sweep(serial);
     wait_sweep_running(serial);
-    while (drain_plane < 2) @(negedge clk);
-    progress("drain: drain_tready toggling every cycle");
-    drain_mode = DRAIN_TOGGLE;
-    while (!(drain_plane >= 4 && drain_row >= 5 && drain_tvalid)) @(negedge clk);
+    while (first_beat_cycle < 0 || core_cycle - first_beat_cycle + 1 < STALL_LOW_FROM) @(negedge clk);
     progress("drain: drain_tready low for 2000 cycles");
-    drain_mode = DRAIN_LOW;
     stall_start = core_cycle;
     held_cycles = 0;
-    repeat (2000) begin
+    repeat (STALL_LOW_CYCLES) begin
       @(negedge clk);
       if (drain_waiting) held_cycles++;
     end
     if (held_cycles < 1900) fail($sformatf("drain beat held for only %0d of 2000 stalled cycles", held_cycles));
     if (core_cycle - last_bundle_cycle < 1000) fail("tap bundles still issue 1000 cycles into a drain stall");
     progress($sformatf("drain: last bundle %0d cycles into the stall", last_bundle_cycle - stall_start));
-    drain_mode = DRAIN_RANDOM;
-    while (drain_plane < 8) @(negedge clk);
+    wait_sweeps(target, 30000);
     drain_mode = DRAIN_HIGH;
-    wait_sweeps(1, 30000);
     check_status(1'b0, "after the drain stall");
 
-    // short packets with random ready and a stall at a packet boundary
-    progress("drain: ROWS 3, STEPS 1, 8 tiles, random ready");
+    // short packets with scrambled ready and a stall of 300 cycles
+    progress("drain: ROWS 3, STEPS 1, 8 tiles, scrambled ready");
     configure(3, 1, 3, 0, 12, 8);
-    drain_mode = DRAIN_RANDOM;
-    start_sweep(serial);
-    wait_sweep_running(serial);
-    while (drain_plane < 2) @(negedge clk);
-    drain_mode = DRAIN_LOW;
-    repeat (300) @(negedge clk);
-    drain_mode = DRAIN_RANDOM;
-    wait_sweeps(2, 20000);
+    drain_mode = DRAIN_PLANNED;
+    drain_plan = DRAIN_PLAN_SCRAMBLED;
+    run_sweep(20000);
     drain_mode = DRAIN_HIGH;
-    check_status(1'b0, "after random ready");
 
     // With STRIDE 0 every row of a level lies on the same banks, so the two middle banks of a
     // bundle pair are read in every cycle and a drain word there gets its bank only once it has
-    // waited 8 cycles. The model places every bundle of this sweep in the RTL's own cycle:
-    //   python3 model/window_buffer_model.py sweep --banks 10 --rows 16 --steps 3 --stride 0
-    //     --offset 3 --round-trip 12 --tiles 16
-    // prints 126.00 cycles per tile, 10.00 of them lost to aged refill or drain words, and
-    // with --banks 8 it prints 134.00, 19.00 of them lost to aged words.
-    progress("drain: ROWS 16, STEPS 3, STRIDE 0, OFFSET 3, drain words that age past bundles");
-    configure(16, 3, 0, 3, 12, 16);
-    run_sweep(20000);
-    aged_span = tile_first_cycle[12] - tile_first_cycle[4];
-    expected_span = (BANKS == 10) ? 8 * 126 : 8 * 134;
-    progress($sformatf("drain: tiles 4 to 12 took %0d cycles, the model %0d", aged_span, expected_span));
-    if (aged_span != expected_span) begin
-      fail($sformatf("tiles 4 to 12 took %0d cycles with aged drain words, the model takes %0d", aged_span, expected_span));
-    end
+    // waited 8 cycles. The model loses 10 cycles a tile to aged words here (19 with 8 banks).
+    labelled_sweep(16, 3, 0, 3, 12, 16, "drain");
 
-    // Refill words that age past bundles and write-backs that wait, then refill and drain heads
-    // of equal age. The model's SweepModel gives the cycles from the first grant of tile 0 to
-    // that of tile 5: 1015 and 747 with 10 banks, 1013 and 793 with 8.
-    model_span_sweep(16, 4, 0, 1, 8, 6, (BANKS == 10) ? 1015 : 1013, "drain");
-    model_span_sweep(16, 4, BANKS - 1, 6, 8, 6, (BANKS == 10) ? 747 : 793, "drain");
+    // refill words that age past bundles and write-backs that wait, then refill and drain heads of equal age
+    labelled_sweep(16, 4, 0, 1, 8, 6, "drain");
+    labelled_sweep(16, 4, BANKS - 1, 6, 8, 6, "drain");
 
-    // Single-step tiles whose first bundles wait on the drain of an earlier plane. The model
-    // takes 35 cycles from the first grant of tile 0 to that of tile 7 (48 with 8 banks).
-    model_span_sweep(2, 1, 0, 2, 8, 8, (BANKS == 10) ? 35 : 48, "drain");
+    // single-step tiles whose first bundles wait on the drain of an earlier plane
+    labelled_sweep(2, 1, 0, 2, 8, 8, "drain");
   endtask
 
   task automatic test_core_reset();
@@ -2159,8 +2264,8 @@ module window_buffer_tb;
     refill_packet_open = 1'b0;
     refill_mode = REFILL_BURST;
     refill_duty = 100;
-    refill_gap_max = 0;
     refill_gap_left = 0;
+    sweep_packets = 0;
     half_corner_index = 0;
     taken_beats.delete();
     plane_deadline_tile.delete();
@@ -2168,6 +2273,7 @@ module window_buffer_tb;
     frame_errors_seen = 0;
     refill_beats_taken = 0;
     drain_mode = DRAIN_HIGH;
+    drain_plan = DRAIN_PLAN_HIGH;
     drain_plane = 0;
     drain_row = 0;
     drain_offered = 1'b0;
@@ -2175,6 +2281,17 @@ module window_buffer_tb;
     drain_held_data = '0;
     drain_held_last = 1'b0;
     drain_beats_taken = 0;
+    sweep_unmodelled = "";
+    sweep_drain_mode = DRAIN_HIGH;
+    sweep_drain_plan = DRAIN_PLAN_HIGH;
+    sweep_refill_mode = REFILL_BURST;
+    first_beat_cycle = -1;
+    first_bundle_cycle = 0;
+    bundle_cycle_sum = 0;
+    drain_cycle_sum = 0;
+    last_drain_cycle = 0;
+    sweeps_compared = 0;
+    sweeps_not_compared = 0;
     status_value = 5'b00010;
     status_known = 5'b10111;
     status_recording = 1'b0;
@@ -2286,6 +2403,7 @@ module window_buffer_tb;
     if (ring_sending || ring_queue.size() > 0) fail("ring frames are still outstanding at the end");
     progress($sformatf("%0d sweeps, %0d refill beats, %0d write-backs, %0d drain beats, %0d core and %0d ring resets, %0d commits dropped",
                        sweeps_done, refill_beats_taken, writebacks_sent, drain_beats_taken, core_resets - 1, ring_resets - 1, commits_dropped));
+    progress($sformatf("%0d sweeps matched the model's timing, %0d were not compared", sweeps_compared, sweeps_not_compared));
     if (!failed) $display("BENCH PASS");
     $finish;
   endtask
