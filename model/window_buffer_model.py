@@ -546,6 +546,7 @@ def run_checks():
 DRAIN_HIGH = 0
 DRAIN_STALL = 1
 DRAIN_SCRAMBLED = 2
+DRAIN_HELD = 3
 REFILL_BURST = 0
 REFILL_GAPS = 1
 
@@ -557,13 +558,23 @@ STALL_SCRAMBLED_UNTIL = 3300
 SCRAMBLED_LOW_FROM = 60
 SCRAMBLED_LOW_CYCLES = 300
 
+# drain_tready held low from the start of a sweep while a test works the ring, released here
+HOLD_FOR_REGISTERS = 2000
+HOLD_FOR_RING_RESETS = 4500
+HOLD_FOR_RING_COMMIT = 1500
+HOLD_FOR_WRITEBACK = 2000
+HOLD_FOR_TAKE = 400
+TAKE_OFFSETS = 64
+
 
 def scrambled_bit(cycle):
     """Bit 16 of a 32-bit linear congruential step, as the testbench computes it"""
     return (((cycle * 1103515245 + 12345) & 0xFFFFFFFF) >> 16) & 1
 
 
-def drain_plan_ready(plan, cycle):
+def drain_plan_ready(plan, release, cycle):
+    if plan == DRAIN_HELD:
+        return cycle >= release
     if plan == DRAIN_STALL:
         if cycle < STALL_TOGGLE_FROM:
             return True
@@ -588,35 +599,39 @@ def refill_gap(packet):
 
 def bench_sweeps(banks):
     """Every sweep that the testbench holds to the model, as (ROWS, STEPS, STRIDE, OFFSET,
-    ROUND_TRIP, TILES, drain plan, refill plan)"""
+    ROUND_TRIP, TILES, drain plan, drain release, refill plan)"""
     reset_stride, reset_offset = (2, 5) if banks == 10 else (4, 2)
     sweeps = [
         # workload
         (1, 4, 3, 0, 12, 4), (2, 4, 3, 0, 12, 4), (3, 4, 0, 2, 8, 6),
         (16, 4, reset_stride, reset_offset, 12, 16),
         # refill, drain
-        (16, 3, 3, 0, 12, 4, DRAIN_HIGH, REFILL_GAPS), (16, 1, 3, 0, 12, 1), (1, 2, 3, 0, 12, 1),
+        (16, 3, 3, 0, 12, 4, DRAIN_HIGH, 0, REFILL_GAPS), (16, 1, 3, 0, 12, 1), (1, 2, 3, 0, 12, 1),
         (8, 4, 1, 2, 5, 6), (16, 4, 2, 0, 12, 16, DRAIN_STALL), (3, 1, 3, 0, 12, 8, DRAIN_SCRAMBLED),
         (16, 3, 0, 3, 12, 16), (16, 4, 0, 1, 8, 6), (16, 4, banks - 1, 6, 8, 6), (2, 1, 0, 2, 8, 8),
         # core reset, handshakes, ring reset
         (16, 4, 3, 0, 12, 6), (4, 3, 5, 2, 10, 3), (2, 2, 3, 0, 8, 2), (4, 2, 3, 0, 12, 1),
         (3, 2, 5, 1, 9, 2), (2, 1, 3, 0, 12, 2), (2, 1, 3, 0, 12, 1),
+        (16, 4, 3, 0, 12, 8, DRAIN_HELD, HOLD_FOR_RING_RESETS), (4, 2, 3, 0, 12, 2, DRAIN_HELD, HOLD_FOR_RING_COMMIT),
         # registers
+        (16, 4, 3, 0, 12, 6, DRAIN_HELD, HOLD_FOR_REGISTERS),
         (5, 2, 6, 3, 7, 3), (6, 2, 6, 3, 7, 2), (4, 2, 5, 1, 9, 2),
         # wrap
         (4, 4, 0, 0, 12, 3), (5, 3, 1, 1, 4, 3), (6, 2, 2, 5, 24, 3), (16, 4, 3, 0, 12, 2),
         (7, 4, 5, 3, 16, 2), (4, 1, 7, 7, 8, 4), (3, 4, 4, 2, 20, 3), (8, 3, 6, 1, 6, 2),
         # formats, random start, write-back errors
         (16, 1, 3, 0, 12, 3), (8, 2, 3, 0, 12, 4), (4, 2, 3, 0, 12, 3), (4, 2, 3, 0, 12, 2),
+        (16, 4, 3, 0, 12, 6, DRAIN_HELD, HOLD_FOR_WRITEBACK),
     ]
-    return [sweep + (DRAIN_HIGH, REFILL_BURST)[len(sweep) - 6:] for sweep in sweeps]
+    sweeps += [(4, 2, 3, 0, 12, 1, DRAIN_HELD, HOLD_FOR_TAKE + offset) for offset in range(TAKE_OFFSETS)]
+    return [sweep + (DRAIN_HIGH, 0, REFILL_BURST)[len(sweep) - 6:] for sweep in sweeps]
 
 
 def sweep_figures(banks, sweep):
-    rows, steps, stride, offset, round_trip, tiles, drain_plan, refill_plan = sweep
+    rows, steps, stride, offset, round_trip, tiles, drain_plan, release, refill_plan = sweep
     config = SweepConfig(banks=banks, rows=rows, steps=steps, stride=stride, offset=offset,
                          round_trip=round_trip, tiles=tiles)
-    options = {"drain_ready": lambda cycle: drain_plan_ready(drain_plan, cycle)}
+    options = {"drain_ready": lambda cycle: drain_plan_ready(drain_plan, release, cycle)}
     if refill_plan == REFILL_GAPS:
         options["refill_gaps"] = refill_gap
     result = SweepModel(config, **options).run()
@@ -637,15 +652,18 @@ def write_figures(path):
     for banks in BANK_COUNTS:
         for sweep in bench_sweeps(banks):
             figures = sweep_figures(banks, sweep)
-            print(f"BANKS {banks:2} sweep {sweep}: span {figures[0]}, last drain beat {figures[2]}", flush=True)
+            print(f"BANKS {banks:2} sweep {sweep}: span {figures[0]}, last drain beat {figures[2]}")
             lines.append("'{" + ", ".join(str(value) for value in (banks,) + sweep + tuple(figures)) + "}")
     constants = [
         ("DRAIN_PLAN_HIGH", DRAIN_HIGH), ("DRAIN_PLAN_STALL", DRAIN_STALL),
-        ("DRAIN_PLAN_SCRAMBLED", DRAIN_SCRAMBLED), ("REFILL_PLAN_BURST", REFILL_BURST),
-        ("REFILL_PLAN_GAPS", REFILL_GAPS),
+        ("DRAIN_PLAN_SCRAMBLED", DRAIN_SCRAMBLED), ("DRAIN_PLAN_HELD", DRAIN_HELD),
+        ("REFILL_PLAN_BURST", REFILL_BURST), ("REFILL_PLAN_GAPS", REFILL_GAPS),
         ("STALL_TOGGLE_FROM", STALL_TOGGLE_FROM), ("STALL_LOW_FROM", STALL_LOW_FROM),
         ("STALL_LOW_CYCLES", STALL_LOW_CYCLES), ("STALL_SCRAMBLED_UNTIL", STALL_SCRAMBLED_UNTIL),
         ("SCRAMBLED_LOW_FROM", SCRAMBLED_LOW_FROM), ("SCRAMBLED_LOW_CYCLES", SCRAMBLED_LOW_CYCLES),
+        ("HOLD_FOR_REGISTERS", HOLD_FOR_REGISTERS), ("HOLD_FOR_RING_RESETS", HOLD_FOR_RING_RESETS),
+        ("HOLD_FOR_RING_COMMIT", HOLD_FOR_RING_COMMIT), ("HOLD_FOR_WRITEBACK", HOLD_FOR_WRITEBACK),
+        ("HOLD_FOR_TAKE", HOLD_FOR_TAKE), ("TAKE_OFFSETS", TAKE_OFFSETS),
     ]
     text = [
         "// Reference model figures for the testbench sweeps",
@@ -660,10 +678,11 @@ def write_figures(path):
     text += [f"  localparam int {name} = {value};" for name, value in constants]
     text += [
         "",
-        "  // BANKS, ROWS, STEPS, STRIDE, OFFSET, ROUND_TRIP, TILES, drain plan, refill plan, then the",
-        "  // span to the last tile's first bundle, the sum over every bundle, the last drain beat and",
-        "  // the sum over every drain beat, in cycles from the first bundle at the tap pins",
-        "  localparam int MODEL_FIELDS = 13;",
+        "  // BANKS, ROWS, STEPS, STRIDE, OFFSET, ROUND_TRIP, TILES, drain plan, drain release, refill",
+        "  // plan, then the span to the last tile's first bundle, the sum over every bundle, the last",
+        "  // drain beat and the sum over every drain beat, in cycles from the first bundle at the tap pins",
+        "  localparam int MODEL_KEYS = 10;",
+        "  localparam int MODEL_FIELDS = 14;",
         f"  localparam int MODEL_SWEEPS = {len(lines)};",
         "  localparam int MODEL_SWEEP [MODEL_SWEEPS][MODEL_FIELDS] = '{",
     ]

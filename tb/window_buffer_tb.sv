@@ -162,6 +162,7 @@ module window_buffer_tb;
   // drain sink
   int drain_mode;
   int drain_plan;
+  int drain_release;
   int drain_plane;
   int drain_row;
   bit drain_offered;
@@ -172,8 +173,8 @@ module window_buffer_tb;
 
   // timing of the running sweep against the model
   string sweep_unmodelled;
-  int sweep_drain_mode;
   int sweep_drain_plan;
+  int sweep_drain_release;
   int sweep_refill_mode;
   longint first_beat_cycle;
   longint first_bundle_cycle;
@@ -618,11 +619,14 @@ module window_buffer_tb;
       DRAIN_TOGGLE: ready = core_cycle[0];
       DRAIN_RANDOM: ready = 1'($urandom);
       DRAIN_LOW: ready = 1'b0;
-      DRAIN_PLANNED: ready = planned_drain_ready(drain_plan, (first_beat_cycle < 0) ? 0 : core_cycle - first_beat_cycle + 1);
+      DRAIN_PLANNED: ready = planned_drain_ready(drain_plan, drain_release, sweep_cycle());
       default: ready = 1'b1;
     endcase
     if (reset_ended) ready = 1'b1;
     drain_tready = ready;
+    if (sweep_active && ready != planned_drain_ready(sweep_drain_plan, sweep_drain_release, sweep_cycle())) begin
+      not_modelled("drain_tready follows the test's own events");
+    end
 
     // hold while waiting
     if (drain_waiting && !reset_now) begin
@@ -712,8 +716,8 @@ module window_buffer_tb;
     distance_max = -(1 << 30);
     snapshot_round_trip = int'(sweep.round_trip);
     sweep_unmodelled = "";
-    sweep_drain_mode = drain_mode;
-    sweep_drain_plan = drain_plan;
+    sweep_drain_plan = (drain_mode == DRAIN_PLANNED) ? drain_plan : DRAIN_PLAN_HIGH;
+    sweep_drain_release = (drain_mode == DRAIN_PLANNED) ? drain_release : 0;
     sweep_refill_mode = refill_mode;
     sweep_packets = 0;
     first_beat_cycle = -1;
@@ -760,7 +764,13 @@ module window_buffer_tb;
     return value[16];
   endfunction
 
-  function automatic bit planned_drain_ready(input int plan, input longint cycle);
+  // cycle of the running sweep as the model counts it, from 1 at the first refill beat
+  function automatic longint sweep_cycle();
+    return (first_beat_cycle < 0) ? 0 : core_cycle - first_beat_cycle + 1;
+  endfunction
+
+  function automatic bit planned_drain_ready(input int plan, input int release_cycle, input longint cycle);
+    if (plan == DRAIN_PLAN_HELD) return cycle >= release_cycle;
     if (plan == DRAIN_PLAN_STALL) begin
       if (cycle < STALL_TOGGLE_FROM) return 1'b1;
       if (cycle < STALL_LOW_FROM) return cycle[0];
@@ -780,23 +790,37 @@ module window_buffer_tb;
   endfunction
 
   // The model knows burst refill, fixed packet gaps and drain_tready by a fixed plan, nothing
-  // that the test changes on its own events.
+  // that the test changes on its own events. watch_drain holds drain_tready to the sweep's plan.
   function automatic void watch_stimulus();
     if (!sweep_active) return;
-    if (drain_mode != sweep_drain_mode || (drain_mode == DRAIN_PLANNED && drain_plan != sweep_drain_plan)) begin
-      not_modelled("drain_tready changed on the test's own events");
-    end else if (drain_mode != DRAIN_HIGH && drain_mode != DRAIN_PLANNED) begin
-      not_modelled("drain_tready follows the test's own events");
-    end
     if (refill_mode != sweep_refill_mode || (refill_mode != REFILL_BURST && refill_mode != REFILL_PACKET_GAPS)) begin
       not_modelled("refill_tvalid with random gaps");
     end
   endfunction
 
+  // Hold drain_tready low from the start of the next sweep to a cycle that the model knows.
+  function automatic void hold_drain(input int release_cycle);
+    drain_mode = DRAIN_PLANNED;
+    drain_plan = DRAIN_PLAN_HELD;
+    drain_release = release_cycle;
+  endfunction
+
+  // Fail if the hold ended before the test's own steps did, then wait for its end.
+  task automatic wait_drain_release(input string steps);
+    longint steps_done;
+
+    steps_done = sweep_cycle();
+    if (sweep_active && steps_done >= drain_release) begin
+      fail($sformatf("drain_tready was released %0d cycles before %s ended; hold it longer", steps_done - drain_release, steps));
+    end
+    while (!(sweep_active && sweep_cycle() >= drain_release)) @(negedge clk);
+    progress($sformatf("drain_tready released in cycle %0d of the sweep, %0d cycles after %s", drain_release, drain_release - steps_done, steps));
+    drain_mode = DRAIN_HIGH;
+  endtask
+
   // Hold the sweep's bundle and drain timing to the model's figures, all in cycles from its first bundle at the tap pins.
   function automatic void compare_with_model();
-    int drain_key;
-    int refill_key;
+    int key [MODEL_KEYS];
     int found;
     longint measured [4];
     string names [4] = '{"span to the last tile's first bundle", "sum over the bundles", "last drain beat", "sum over the drain beats"};
@@ -806,24 +830,26 @@ module window_buffer_tb;
       progress($sformatf("sweep %0d not compared with the model: %s", sweep.serial, sweep_unmodelled));
       return;
     end
-    drain_key = (sweep_drain_mode == DRAIN_PLANNED) ? sweep_drain_plan : DRAIN_PLAN_HIGH;
-    refill_key = (sweep_refill_mode == REFILL_PACKET_GAPS) ? REFILL_PLAN_GAPS : REFILL_PLAN_BURST;
+    key = '{BANKS, int'(sweep.rows), int'(sweep.steps), int'(sweep.stride), int'(sweep.offset), int'(sweep.round_trip),
+           int'(sweep.tiles), sweep_drain_plan, sweep_drain_release,
+           (sweep_refill_mode == REFILL_PACKET_GAPS) ? REFILL_PLAN_GAPS : REFILL_PLAN_BURST};
     found = -1;
     for (int i = 0; i < MODEL_SWEEPS; i++) begin
-      if (MODEL_SWEEP[i][0] == BANKS && MODEL_SWEEP[i][1] == int'(sweep.rows) && MODEL_SWEEP[i][2] == int'(sweep.steps)
-          && MODEL_SWEEP[i][3] == int'(sweep.stride) && MODEL_SWEEP[i][4] == int'(sweep.offset)
-          && MODEL_SWEEP[i][5] == int'(sweep.round_trip) && MODEL_SWEEP[i][6] == int'(sweep.tiles)
-          && MODEL_SWEEP[i][7] == drain_key && MODEL_SWEEP[i][8] == refill_key) found = i;
+      found = i;
+      for (int k = 0; k < MODEL_KEYS; k++) begin
+        if (MODEL_SWEEP[i][k] != key[k]) found = -1;
+      end
+      if (found >= 0) break;
     end
     if (found < 0) begin
-      fail($sformatf("no model figures for sweep %0d (ROWS %0d, STEPS %0d, STRIDE %0d, OFFSET %0d, ROUND_TRIP %0d, TILES %0d, drain plan %0d, refill plan %0d)",
-                     sweep.serial, sweep.rows, sweep.steps, sweep.stride, sweep.offset, sweep.round_trip, sweep.tiles, drain_key, refill_key));
+      fail($sformatf("no model figures for sweep %0d (BANKS, ROWS, STEPS, STRIDE, OFFSET, ROUND_TRIP, TILES, drain plan, release, refill plan: %p)",
+                     sweep.serial, key));
       return;
     end
     measured = '{tile_first_cycle[int'(sweep.tiles) - 1] - tile_first_cycle[0], bundle_cycle_sum, last_drain_cycle, drain_cycle_sum};
     for (int k = 0; k < 4; k++) begin
-      if (measured[k] != longint'(MODEL_SWEEP[found][9 + k])) begin
-        fail($sformatf("sweep %0d, %s: %0d cycles, the model %0d", sweep.serial, names[k], measured[k], MODEL_SWEEP[found][9 + k]));
+      if (measured[k] != longint'(MODEL_SWEEP[found][MODEL_KEYS + k])) begin
+        fail($sformatf("sweep %0d, %s: %0d cycles, the model %0d", sweep.serial, names[k], measured[k], MODEL_SWEEP[found][MODEL_KEYS + k]));
       end
     end
     sweeps_compared++;
@@ -1744,7 +1770,7 @@ module window_buffer_tb;
     int reads;
     logic [7:0] value;
 
-    drain_mode = DRAIN_LOW;
+    hold_drain(HOLD_FOR_TAKE + offset);
     target = sweeps_done + 2;
     start_sweep(serial);
     wait_sweep_running(serial);
@@ -1763,10 +1789,7 @@ module window_buffer_tb;
         read_status_consistent(value);
         reads++;
       end
-      begin
-        repeat (offset) @(negedge clk);
-        drain_mode = DRAIN_HIGH;
-      end
+      wait_drain_release("the second commit");
     join
     status_recording = 1'b0;
     if (offset % 16 == 15) progress($sformatf("core handshake: drain released %0d cycles on, %0d STATUS reads each a status that the core had", offset, reads));
@@ -1848,7 +1871,7 @@ module window_buffer_tb;
     // in mid-traffic, with a drain stall that keeps the sweep running
     progress("ring reset: 3 cycles while a sweep runs");
     configure(16, 4, 3, 0, 12, 8);
-    drain_mode = DRAIN_LOW;
+    hold_drain(HOLD_FOR_RING_RESETS);
     start_sweep(serial);
     wait_sweep_running(serial);
     wait_cycles_until_bundles(30, 5000);
@@ -1894,7 +1917,7 @@ module window_buffer_tb;
     ring_read(ROWS, value);
     if (value != register_reset_value(ROWS)) fail($sformatf("ROWS reads %0d after a write that began inside the reset", value));
     if (!sweep_active) fail("the sweep ended while drain_tready was low");
-    drain_mode = DRAIN_HIGH;
+    wait_drain_release("the ring resets and frames");
     wait_sweeps(1, 20000);
     check_status(1'b0, "after the sweep with ring resets");
 
@@ -1924,7 +1947,7 @@ module window_buffer_tb;
     // run. The two differ only in TILES, and the packets of the first go last.
     progress("ring reset: a commit held by the core behind a sweep, then a new commit");
     configure(4, 2, 3, 0, 12, 2);
-    drain_mode = DRAIN_LOW;
+    hold_drain(HOLD_FOR_RING_COMMIT);
     start_sweep(serial);
     wait_sweep_running(serial);
     check_commit_busy(1'b0, 5);
@@ -1937,7 +1960,7 @@ module window_buffer_tb;
     queue_planes(id, 2, 2);
     queue_planes(serial, 2, 1);
     dropped = commits_dropped;
-    drain_mode = DRAIN_HIGH;
+    wait_drain_release("the commits around the ring reset");
     wait_settled(20000);
     if (int'(sweep.serial) != id) fail($sformatf("the sweep after the ring reset was commit %0d, not the later commit %0d", sweep.serial, id));
     progress($sformatf("ring reset: the held commit %s, the later one ran", (commits_dropped > dropped) ? "was dropped" : "ran whole"));
@@ -2005,7 +2028,7 @@ module window_buffer_tb;
     progress("registers: writes while a sweep runs");
     configure(16, 4, 3, 0, 12, 6);
     configure_bases(0, 32, 64, 96, 128);
-    drain_mode = DRAIN_LOW;
+    hold_drain(HOLD_FOR_REGISTERS);
     start_sweep(serial);
     wait_sweep_running(serial);
     configure(5, 2, 6, 3, 7, 3);
@@ -2027,7 +2050,7 @@ module window_buffer_tb;
     ring_read(RING_STATUS, value);
     if (value[1:0] != 2'b11) fail($sformatf("RING_STATUS reads %02h after the refused commit, not REFUSED and COMMIT_BUSY", value));
     ring_read(ROWS, value);
-    drain_mode = DRAIN_HIGH;
+    wait_drain_release("the second commit");
     wait_settled(30000);
     progress("registers: the pending commit ran with the values it was written with");
     check_status(1'b0, "after both sweeps");
@@ -2168,14 +2191,14 @@ module window_buffer_tb;
     // a write-back while a drain stall holds bundle issue
     progress("write-back error: write-back during a drain stall");
     configure(16, 4, 3, 0, 12, 6);
-    drain_mode = DRAIN_LOW;
+    hold_drain(HOLD_FOR_WRITEBACK);
     start_sweep(serial);
     wait_sweep_running(serial);
     while (!(sweep_active && drain_waiting && core_cycle - last_bundle_cycle > 100 && lane_queue.size() == 0)) @(negedge clk);
     stray_writeback_request = 1'b1;
     while (stray_writeback_request) @(negedge clk);
     check_status(1'b1, "after a write-back during the stall");
-    drain_mode = DRAIN_HIGH;
+    wait_drain_release("the write-back during the stall");
     wait_sweeps(3, 20000);
     check_status(1'b0, "after the stalled sweep");
 
@@ -2274,6 +2297,7 @@ module window_buffer_tb;
     refill_beats_taken = 0;
     drain_mode = DRAIN_HIGH;
     drain_plan = DRAIN_PLAN_HIGH;
+    drain_release = 0;
     drain_plane = 0;
     drain_row = 0;
     drain_offered = 1'b0;
@@ -2282,8 +2306,8 @@ module window_buffer_tb;
     drain_held_last = 1'b0;
     drain_beats_taken = 0;
     sweep_unmodelled = "";
-    sweep_drain_mode = DRAIN_HIGH;
     sweep_drain_plan = DRAIN_PLAN_HIGH;
+    sweep_drain_release = 0;
     sweep_refill_mode = REFILL_BURST;
     first_beat_cycle = -1;
     first_bundle_cycle = 0;
