@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/window_buffer.toml
 PYTHON ?= python3
 
-.PHONY: model bench function ci check-flow check-flow-selftest early handoff signoff own-checks
+.PHONY: model bench bench-model-selftest function ci check-flow check-flow-selftest early handoff signoff own-checks
 
 # Run the reference model checks, the stride table and the bench's model figures
 model:
@@ -14,6 +14,21 @@ model:
 # Run the testbench on the RTL through sign-off
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Show the bench failing on model figures whose spans are one cycle long
+BENCH_SOURCES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+bench-model-selftest:
+	mkdir -p build/selftest/bench
+	$(PYTHON) tests/cases/wrong_model_figures.py tb/window_buffer_model_figures.sv build/selftest/bench/window_buffer_model_figures.sv
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module window_buffer_tb \
+	  -Mdir build/selftest/bench/obj -o tb $(BENCH_SOURCES) sim/fakeram_256x128.sv tests/models/asap7_icg.v \
+	  tb/window_buffer_tb_pkg.sv build/selftest/bench/window_buffer_model_figures.sv tb/window_buffer_tb.sv \
+	  > build/selftest/bench/build.log 2>&1
+	build/selftest/bench/obj/tb +test=workload +period_ns=0.943 > build/selftest/bench/workload.log 2>&1 || true
+	grep 'BENCH FAIL' build/selftest/bench/workload.log
+	grep -q "BENCH FAIL: sweep 1, span to the last tile's first bundle: [0-9]* cycles, the model [0-9]*" build/selftest/bench/workload.log
+	! grep -q 'BENCH PASS' build/selftest/bench/workload.log
+	@echo "bench-model-selftest: the bench failed on the wrong figure, as it should"
 
 # Add mutants to the bench runs
 function:

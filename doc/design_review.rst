@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
-second reading of the revised plan added the cases R1 to R4. The last column
-names the bench run or flow run that covers the finding.
+second reading of the revised plan added the cases R1 to R4. Finding M1 came
+later, from comparing the reference model with the RTL cycle by cycle. The
+last column names the bench run or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +102,8 @@ names the bench run or flow run that covers the finding.
      - medium
      - After a core reset the status request stays low and the transfer register unchanged for 64 core cycles, then the core waits for the acknowledge to be low.
      - Bench ``core_handshake`` (64 resets of 3 cycles at offsets 0 to 63; every ``STATUS`` read equals a value the core had)
+   * - M1
+     - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
+     - medium
+     - The plan now gives each cycle as the RTL has it (issue rules and pipeline), and the model follows it. The model writes the timing of every bench sweep that it can represent into ``tb/window_buffer_model_figures.sv`` (``make model``), and the bench compares each such sweep with it.
+     - Every bench run (199 sweeps held to the model, 86 not compared, each with its reason); ``make bench-model-selftest`` (spans one cycle long fail the bench)

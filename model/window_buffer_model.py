@@ -232,7 +232,7 @@ def write_record(path, rows):
         pipeline. The model takes them as follows, and the testbench holds every sweep
         that the model can represent to the model's figures."""))
     timing = [
-        ["refill_tready high in t + 1", "at most 3 beats in buffer and skid at the start of t, with a beat taken in t"],
+        ["refill_tready high in t + 1", "fewer than 4 beats in skid and buffer at the start of t, counting one taken in t"],
         ["refill_tready high for plane m >= 2", "from the second cycle after tile m - 2's first grant"],
         ["refill beat taken at the pins", "t"],
         ["beat written to the refill buffer", "end of t + 1"],

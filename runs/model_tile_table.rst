@@ -137,13 +137,15 @@ of a single row never cause. The sweep with ``ROWS`` 2 in the model's
 Timing in the model
 -------------------
 
-The plan leaves some cycle details to the design. The model takes them as
-follows, and the RTL must match them for the bench to see the same counts.
+The plan fixes these cycles in its sections on issue rules and the pipeline.
+The model takes them as follows, and the testbench holds every sweep that the
+model can represent to the model's figures.
 
-==============================================  ======================================================
+==============================================  ================================================================================
 event                                           cycle
-==============================================  ======================================================
-refill_tready high                              at most 3 beats in buffer and skid after the last edge
+==============================================  ================================================================================
+refill_tready high in t + 1                     fewer than 4 beats in skid and buffer at the start of t, counting one taken in t
+refill_tready high for plane m >= 2             from the second cycle after tile m - 2's first grant
 refill beat taken at the pins                   t
 beat written to the refill buffer               end of t + 1
 beat copied into the wings, requests its banks  t + 3 at the earliest
@@ -156,9 +158,10 @@ write-back first try, after a wait              W + 2, W + 3
 earliest grant of a bundle that reads it        cycle after the write-back's grant
 drain head requests its banks                   cycle after the row's last write-back grant
 drain word granted                              D
-drain word in its reserved place                D + 6
-beat to the output stage                        once all four words are in place
-==============================================  ======================================================
+drain word written into its reserved place      end of D + 6
+beat to the output stage                        D + 7, if the stage held at most one beat at the start of the cycle
+beat at the drain pins                          D + 8 at the earliest
+==============================================  ================================================================================
 
 A write-back that waited and the next write-back on its first try are both
 granted in one cycle when their banks are free, so a bank's write data is

@@ -670,7 +670,7 @@ module window_buffer_tb;
       fail($sformatf("drain plane %0d beat %0d: drain_tlast %0d", drain_plane, drain_row, drain_tlast));
     end
 
-    // no sooner than 12 cycles after the row's later write-back at the pins
+    // Hold the row to 12 cycles or more after its later write-back at the pins
     source = ((drain_plane * int'(sweep.steps) + int'(sweep.steps) - 1) * int'(sweep.rows) + drain_row) * 2 + 1;
     if (bundle_cycle.exists(source) && core_cycle < bundle_cycle[source] + longint'(sweep.round_trip) + 12) begin
       fail($sformatf("drain plane %0d beat %0d appears %0d cycles after its row's later write-back, sooner than 12",
@@ -822,6 +822,7 @@ module window_buffer_tb;
   function automatic void compare_with_model();
     int key [MODEL_KEYS];
     int found;
+    string listed;
     longint measured [4];
     string names [4] = '{"span to the last tile's first bundle", "sum over the bundles", "last drain beat", "sum over the drain beats"};
 
@@ -842,8 +843,10 @@ module window_buffer_tb;
       if (found >= 0) break;
     end
     if (found < 0) begin
-      fail($sformatf("no model figures for sweep %0d (BANKS, ROWS, STEPS, STRIDE, OFFSET, ROUND_TRIP, TILES, drain plan, release, refill plan: %p)",
-                     sweep.serial, key));
+      listed = "";
+      foreach (key[k]) listed = {listed, (k == 0) ? "" : ", ", $sformatf("%0d", key[k])};
+      fail($sformatf("no model figures for sweep %0d (BANKS, ROWS, STEPS, STRIDE, OFFSET, ROUND_TRIP, TILES, drain plan, release, refill plan: %s)",
+                     sweep.serial, listed));
       return;
     end
     measured = '{tile_first_cycle[int'(sweep.tiles) - 1] - tile_first_cycle[0], bundle_cycle_sum, last_drain_cycle, drain_cycle_sum};
