@@ -285,11 +285,11 @@ into the wings in cycle ``t`` still counts in that cycle, so its place is
 offered again in cycle ``t + 2``.
 
 A drain beat is complete once its last word is in its FIFO place (G+6 in the
-table, for the beat's last grant). In the next cycle it moves into the
-two-beat output stage, but only if the stage held at most one beat at the
-start of that cycle. A beat that leaves the port in a cycle frees its place
-in the stage for the cycle after. The beat then leaves in the first cycle
-with ``drain_tready`` high, G+8 at the earliest.
+table, for the beat's last grant). From the next cycle on it moves into the
+two-beat output stage in the first cycle in which the stage held at most one
+beat at the start of the cycle. A beat that leaves the port in a cycle frees
+its place in the stage for the cycle after. Beats leave the stage in order,
+each in a cycle with ``drain_tready`` high, G+8 at the earliest.
 
 Units
 -----
