@@ -122,7 +122,10 @@ restored::
             fail run/test=workload: BENCH FAIL: sweep 4, last drain beat: 2093 cycles, the model 2094
 
 ``make bench-model-selftest`` shows the same with every span one cycle
-long. ``signoff run --only lock,design,bench,coverage,mutants`` passed with
+long. A build of the bench with ``BANKS`` 8 in its package and in the
+design (kept in ``build/``) passed all 11 runs with the same counts, which
+checks the 8-bank entries of the figures file. In a fresh clone, ``make
+model`` wrote the generated files unchanged and ``make bench`` passed. ``signoff run --only lock,design,bench,coverage,mutants`` passed with
 100% of lines and branches and every drawn mutant caught (30 of 30 and 20
 of 20).
 
