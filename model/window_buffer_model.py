@@ -247,7 +247,7 @@ def write_record(path, rows):
         ["drain head requests its banks", "cycle after the row's last write-back grant"],
         ["drain word granted", "D"],
         ["drain word written into its reserved place", "end of D + 6"],
-        ["beat to the output stage", "D + 7, if the stage held at most one beat at the start of the cycle"],
+        ["beat to the output stage", "D + 7 at the earliest, once the stage held at most one beat at the cycle's start"],
         ["beat at the drain pins", "D + 8 at the earliest"],
     ]
     blocks.append(rst_table(["event", "cycle"], timing))
@@ -644,7 +644,12 @@ def sweep_figures(banks, sweep):
     span = result.first_grant[tiles - 1] - first
     bundle_sum = sum(grant - first for grant in result.grant_cycle)
     drain_cycles = [cycle - first - TAP_LATENCY for _, cycle in result.drain_beats]
-    return [span, bundle_sum, drain_cycles[-1], sum(drain_cycles)]
+
+    # cycles from the first refill beat
+    first_beat = result.refill_taken[0]
+    first_bundle = first + TAP_LATENCY - first_beat
+    refill_sum = sum(cycle - first_beat for cycle in result.refill_taken)
+    return [span, bundle_sum, drain_cycles[-1], sum(drain_cycles), first_bundle, refill_sum]
 
 
 def write_figures(path):
@@ -680,9 +685,11 @@ def write_figures(path):
         "",
         "  // BANKS, ROWS, STEPS, STRIDE, OFFSET, ROUND_TRIP, TILES, drain plan, drain release, refill",
         "  // plan, then the span to the last tile's first bundle, the sum over every bundle, the last",
-        "  // drain beat and the sum over every drain beat, in cycles from the first bundle at the tap pins",
+        "  // drain beat and the sum over every drain beat, in cycles from the first bundle at the tap",
+        "  // pins, and the first bundle and the sum over every refill beat, in cycles from the first",
+        "  // refill beat",
         "  localparam int MODEL_KEYS = 10;",
-        "  localparam int MODEL_FIELDS = 14;",
+        "  localparam int MODEL_FIELDS = 16;",
         f"  localparam int MODEL_SWEEPS = {len(lines)};",
         "  localparam int MODEL_SWEEP [MODEL_SWEEPS][MODEL_FIELDS] = '{",
     ]

@@ -159,7 +159,7 @@ earliest grant of a bundle that reads it        cycle after the write-back's gra
 drain head requests its banks                   cycle after the row's last write-back grant
 drain word granted                              D
 drain word written into its reserved place      end of D + 6
-beat to the output stage                        D + 7, if the stage held at most one beat at the start of the cycle
+beat to the output stage                        D + 7 at the earliest, once the stage held at most one beat at the cycle's start
 beat at the drain pins                          D + 8 at the earliest
 ==============================================  ================================================================================
 

@@ -181,6 +181,7 @@ module window_buffer_tb;
   longint bundle_cycle_sum;
   longint drain_cycle_sum;
   longint last_drain_cycle;
+  longint refill_cycle_sum;
   int sweeps_compared;
   int sweeps_not_compared;
 
@@ -562,6 +563,7 @@ module window_buffer_tb;
     refill_beats_taken++;
     taken_beats.push_back(beat.data);
     if (first_beat_cycle < 0) first_beat_cycle = core_cycle;
+    refill_cycle_sum += core_cycle - first_beat_cycle;
     if (taken_beats.size() == 1 && planes_complete >= 2) begin
       plane_deadline_tile.push_back(planes_complete - 2);
       plane_deadline_cycle.push_back(core_cycle + 3);
@@ -575,8 +577,12 @@ module window_buffer_tb;
       frame_errors_seen++;
 
       // Packets discarded ahead of plane 0 only delay the sweep, so the model's sweep starts with the next beat.
-      if (planes_complete == 0) first_beat_cycle = -1;
-      else not_modelled("a refill packet of the wrong length after plane 0");
+      if (planes_complete == 0) begin
+        first_beat_cycle = -1;
+        refill_cycle_sum = 0;
+      end else begin
+        not_modelled("a refill packet of the wrong length after plane 0");
+      end
       status_value[FRAME_ERROR] = 1'b1;
       status_known[FRAME_ERROR] = 1'b1;
       progress($sformatf("refill: packet of %0d beats for plane %0d discarded (ROWS %0d)", taken_beats.size(), planes_complete, sweep.rows));
@@ -725,6 +731,7 @@ module window_buffer_tb;
     bundle_cycle_sum = 0;
     drain_cycle_sum = 0;
     last_drain_cycle = 0;
+    refill_cycle_sum = 0;
     status_value[BUSY] = 1'b1;
     status_value[CORE_RESET] = 1'b0;
     status_value[FRAME_ERROR] = 1'b0;
@@ -818,13 +825,16 @@ module window_buffer_tb;
     drain_mode = DRAIN_HIGH;
   endtask
 
-  // Hold the sweep's bundle and drain timing to the model's figures, all in cycles from its first bundle at the tap pins.
+  // Hold the sweep's bundle, drain and refill timing to the model's figures, in cycles from its first bundle at the tap pins
+  // or from its first refill beat.
   function automatic void compare_with_model();
     int key [MODEL_KEYS];
     int found;
     string listed;
-    longint measured [4];
-    string names [4] = '{"span to the last tile's first bundle", "sum over the bundles", "last drain beat", "sum over the drain beats"};
+    longint measured [MODEL_FIELDS - MODEL_KEYS];
+    string names [MODEL_FIELDS - MODEL_KEYS] = '{"span to the last tile's first bundle", "sum over the bundles", "last drain beat",
+                                                 "sum over the drain beats", "first bundle after the first refill beat",
+                                                 "sum over the refill beats"};
 
     if (sweep_unmodelled != "") begin
       sweeps_not_compared++;
@@ -849,8 +859,9 @@ module window_buffer_tb;
                      sweep.serial, listed));
       return;
     end
-    measured = '{tile_first_cycle[int'(sweep.tiles) - 1] - tile_first_cycle[0], bundle_cycle_sum, last_drain_cycle, drain_cycle_sum};
-    for (int k = 0; k < 4; k++) begin
+    measured = '{tile_first_cycle[int'(sweep.tiles) - 1] - tile_first_cycle[0], bundle_cycle_sum, last_drain_cycle, drain_cycle_sum,
+                 first_bundle_cycle - first_beat_cycle, refill_cycle_sum};
+    for (int k = 0; k < MODEL_FIELDS - MODEL_KEYS; k++) begin
       if (measured[k] != longint'(MODEL_SWEEP[found][MODEL_KEYS + k])) begin
         fail($sformatf("sweep %0d, %s: %0d cycles, the model %0d", sweep.serial, names[k], measured[k], MODEL_SWEEP[found][MODEL_KEYS + k]));
       end
@@ -2317,6 +2328,7 @@ module window_buffer_tb;
     bundle_cycle_sum = 0;
     drain_cycle_sum = 0;
     last_drain_cycle = 0;
+    refill_cycle_sum = 0;
     sweeps_compared = 0;
     sweeps_not_compared = 0;
     status_value = 5'b00010;
