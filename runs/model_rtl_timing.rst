@@ -102,7 +102,7 @@ Bench
      - 199 of 285
    * - Figures per sweep
      - span of tiles 0 to the last, or of tiles 4 to 12
-     - span, sum over the bundles, last drain beat, sum over the drain beats
+     - span, sum over the bundles, last drain beat and sum over the drain beats, from the first bundle; first bundle and sum over the refill beats, from the first refill beat
    * - Source of the figures
      - typed into the bench
      - ``tb/window_buffer_model_figures.sv``, written by ``make model``
@@ -113,6 +113,13 @@ scrambled-ready and refill-gap sweeps follow fixed plans. The 86 sweeps
 that are not compared are 81 stopped by a core reset, two with random
 refill gaps, two with a bad packet after plane 0 and one with an off-slot
 write-back. The model has none of these.
+
+To see that the bench tells the four rules apart, each old rule was put
+back into the model alone and the figures of the 103 bench sweeps with 10
+banks were computed again. The old refill room rule changed 21 sweeps (the
+refill beat sum in each, the span in one), the old drain word delay 39 and
+the old output stage rule 5. The old plane gate failed the model's own check
+of the gate in 20 sweeps, and the bench checks the same gate at the ports.
 
 ``make bench`` passed (``PASS bench 15 of 15 items passed``). A figure
 changed by one cycle in the generated file made it fail, and the file was
