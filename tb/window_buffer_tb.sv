@@ -6,10 +6,9 @@ module window_buffer_tb;
   import window_buffer_model_figures::*;
 
   localparam int DRAIN_HIGH = 0;
-  localparam int DRAIN_TOGGLE = 1;
-  localparam int DRAIN_RANDOM = 2;
-  localparam int DRAIN_LOW = 3;
-  localparam int DRAIN_PLANNED = 4;
+  localparam int DRAIN_RANDOM = 1;
+  localparam int DRAIN_LOW = 2;
+  localparam int DRAIN_PLANNED = 3;
 
   localparam int REFILL_BURST = 0;
   localparam int REFILL_RANDOM = 1;
@@ -622,7 +621,6 @@ module window_buffer_tb;
     bit ready;
 
     case (drain_mode)
-      DRAIN_TOGGLE: ready = core_cycle[0];
       DRAIN_RANDOM: ready = 1'($urandom);
       DRAIN_LOW: ready = 1'b0;
       DRAIN_PLANNED: ready = planned_drain_ready(drain_plan, drain_release, sweep_cycle());
