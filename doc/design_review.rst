@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
 second reading of the revised plan added the cases R1 to R4. Sign-off runs
-r12 and r13 after the RTL freeze added F1 and F2. The last column names the
-bench run or flow run that covers the finding.
+r12 and r13 after the RTL freeze added F1 and F2, and comparing the reference
+model with the RTL cycle by cycle added M1. The last column names the bench
+run or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +113,8 @@ bench run or flow run that covers the finding.
      - medium
      - Each of the four gates takes its enable from a register set a cycle earlier, true whenever a load can happen. The registers behind it load only on the exact load, and an assertion checks that no load comes while the enable is low.
      - ``make bench`` with the new assertions, CI's sign-off function run (bench, coverage, mutants), ``make four-state-rtl four-state-synth``. No layout run yet
+   * - M1
+     - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
+     - medium
+     - The plan now gives each cycle as the RTL has it (issue rules and pipeline), and the model follows it. The model writes the timing of every bench sweep that it can represent into ``tb/window_buffer_model_figures.sv`` (``make model``), and the bench compares each such sweep with it.
+     - Every bench run (199 sweeps held to the model, 86 not compared, each with its reason); ``make bench-model-selftest`` (spans one cycle long fail the bench)

@@ -12,8 +12,8 @@ REFILL_BUFFER_BEATS = 4
 DRAIN_PLACES = 3
 DRAIN_OUTPUT_BEATS = 2
 
-# A drain word granted in G is written into its place at the end of G + 5.
-DRAIN_WORD_DELAY = 6
+# A drain word granted in G is written into its place at the end of G + 6.
+DRAIN_WORD_DELAY = 7
 
 LOSS_CAUSES = (
     "waited write-back",
@@ -192,13 +192,14 @@ class SweepResult:
 class SweepModel:
 
     def __init__(self, config, drain_ready=None, refill_valid=None, check_data=True,
-                 stop_tile=None, cycle_limit=None, bank_map=None):
+                 stop_tile=None, cycle_limit=None, bank_map=None, refill_gaps=None):
         config.validate()
         self.config = config
         self.bank_map = bank_map or BankMap(config)
         self.bundles = sweep_bundles(config, self.bank_map)
         self.drain_ready = drain_ready or (lambda cycle: True)
         self.refill_valid = refill_valid or (lambda cycle: True)
+        self.refill_gaps = refill_gaps or (lambda packet: 0)
         self.check_data = check_data
         self.stop_tile = stop_tile
         self.cycle_limit = cycle_limit or 100 * len(self.bundles) + 10000
@@ -238,6 +239,7 @@ class SweepModel:
         waited_writeback = None
 
         refill_offered = 0
+        refill_next_offer = 0
         refill_ready = False
         refill_skid = None
         refill_buffer = deque()
@@ -319,6 +321,12 @@ class SweepModel:
             busy = 0
             drain_wings = 0
 
+            # Count the refill beats and started tiles before this cycle's moves. refill_tready
+            # is registered from them, so a beat that leaves for the wings now frees its place
+            # only for the cycle after next.
+            refill_committed = len(refill_buffer) + (refill_skid is not None)
+            tiles_started_before = tiles_started
+
             # check the bundle in the request register against its dependencies
             request = None
             held_by = None
@@ -386,11 +394,12 @@ class SweepModel:
 
             # send a drain beat, then move a complete beat to the output stage
             places_used = len(drain_fifo)
+            output_held = len(drain_output)
             if drain_output and self.drain_ready(cycle):
                 drain_beats.append((drain_output.popleft(), cycle))
                 if drain_beats[-1][0] == beat_count - 1:
                     break
-            if drain_fifo and len(drain_output) < DRAIN_OUTPUT_BEATS:
+            if drain_fifo and output_held < DRAIN_OUTPUT_BEATS:
                 front = drain_fifo[0]
                 if front.words == 4 and front.ready_cycle <= cycle:
                     drain_output.append(drain_fifo.popleft().beat)
@@ -424,15 +433,20 @@ class SweepModel:
             if refill_skid is not None:
                 refill_buffer.append(refill_skid)
                 refill_skid = None
-            if refill_ready and self.refill_valid(cycle):
+            taken = refill_ready and cycle >= refill_next_offer and self.refill_valid(cycle)
+            if taken:
                 refill_skid = refill_offered
                 refill_taken.append(cycle)
                 refill_offered += 1
 
+                # hold the next packet back by its gap
+                if refill_offered % rows == 0:
+                    refill_next_offer = cycle + 1 + self.refill_gaps(refill_offered // rows - 1)
+
             # register refill_tready for the next cycle
             plane = refill_offered // rows
-            plane_allowed = plane < 2 or tiles_started >= plane - 1
-            room = len(refill_buffer) + (refill_skid is not None) < REFILL_BUFFER_BEATS
+            plane_allowed = plane < 2 or tiles_started_before >= plane - 1
+            room = refill_committed + taken < REFILL_BUFFER_BEATS
             refill_ready = refill_offered < beat_count and plane_allowed and room
 
             if self.stop_tile is not None and first_grant[self.stop_tile] != NEVER:

@@ -228,11 +228,12 @@ def write_record(path, rows):
         model's ``check`` command shows both 8 and 9."""))
 
     blocks.append("Timing in the model\n-------------------")
-    blocks.append(paragraph("""The plan leaves some cycle details to the design. The model takes
-        them as follows, and the RTL must match them for the bench to see the same
-        counts."""))
+    blocks.append(paragraph("""The plan fixes these cycles in its sections on issue rules and the
+        pipeline. The model takes them as follows, and the testbench holds every sweep
+        that the model can represent to the model's figures."""))
     timing = [
-        ["refill_tready high", "at most 3 beats in buffer and skid after the last edge"],
+        ["refill_tready high in t + 1", "fewer than 4 beats in skid and buffer at the start of t, counting one taken in t"],
+        ["refill_tready high for plane m >= 2", "from the second cycle after tile m - 2's first grant"],
         ["refill beat taken at the pins", "t"],
         ["beat written to the refill buffer", "end of t + 1"],
         ["beat copied into the wings, requests its banks", "t + 3 at the earliest"],
@@ -245,8 +246,9 @@ def write_record(path, rows):
         ["earliest grant of a bundle that reads it", "cycle after the write-back's grant"],
         ["drain head requests its banks", "cycle after the row's last write-back grant"],
         ["drain word granted", "D"],
-        ["drain word in its reserved place", "D + 6"],
-        ["beat to the output stage", "once all four words are in place"],
+        ["drain word written into its reserved place", "end of D + 6"],
+        ["beat to the output stage", "D + 7 at the earliest, once the stage held at most one beat at the cycle's start"],
+        ["beat at the drain pins", "D + 8 at the earliest"],
     ]
     blocks.append(rst_table(["event", "cycle"], timing))
     paired = {banks: by_key[(banks, 12)]["paired_writebacks"] for banks in BANK_COUNTS}
@@ -304,11 +306,11 @@ def sweep_violations(result):
         if level >= 2 and grant <= result.writeback_grant_cycle[index - 2 * rows]:
             fail(f"bundle {index} granted before the write-back it reads")
 
-    # refill plane gate
+    # refill plane gate, from the second cycle after the tile's first grant
     for plane in range(2, config.tiles):
         taken = result.refill_taken[plane * rows]
-        if taken <= result.first_grant[plane - 2]:
-            fail(f"refill plane {plane} taken in {taken} before tile {plane - 2} started")
+        if taken < result.first_grant[plane - 2] + 2:
+            fail(f"refill plane {plane} taken in {taken}, less than 2 cycles after tile {plane - 2} started")
 
     # drain plane gate for the last level
     for tile in range(config.fragments, config.tiles):
@@ -539,6 +541,164 @@ def run_checks():
     return 0
 
 
+# Testbench sweeps
+
+DRAIN_HIGH = 0
+DRAIN_STALL = 1
+DRAIN_SCRAMBLED = 2
+DRAIN_HELD = 3
+REFILL_BURST = 0
+REFILL_GAPS = 1
+
+# drain_tready plans, in model cycles (the first refill beat is taken in cycle 1)
+STALL_TOGGLE_FROM = 450
+STALL_LOW_FROM = 750
+STALL_LOW_CYCLES = 2000
+STALL_SCRAMBLED_UNTIL = 3300
+SCRAMBLED_LOW_FROM = 60
+SCRAMBLED_LOW_CYCLES = 300
+
+# drain_tready held low from the start of a sweep while a test works the ring, released here
+HOLD_FOR_REGISTERS = 2000
+HOLD_FOR_RING_RESETS = 4500
+HOLD_FOR_RING_COMMIT = 1500
+HOLD_FOR_WRITEBACK = 2000
+HOLD_FOR_TAKE = 400
+TAKE_OFFSETS = 64
+
+
+def scrambled_bit(cycle):
+    """Bit 16 of a 32-bit linear congruential step, as the testbench computes it"""
+    return (((cycle * 1103515245 + 12345) & 0xFFFFFFFF) >> 16) & 1
+
+
+def drain_plan_ready(plan, release, cycle):
+    if plan == DRAIN_HELD:
+        return cycle >= release
+    if plan == DRAIN_STALL:
+        if cycle < STALL_TOGGLE_FROM:
+            return True
+        if cycle < STALL_LOW_FROM:
+            return cycle % 2 == 1
+        if cycle < STALL_LOW_FROM + STALL_LOW_CYCLES:
+            return False
+        if cycle < STALL_SCRAMBLED_UNTIL:
+            return scrambled_bit(cycle) == 1
+        return True
+    if plan == DRAIN_SCRAMBLED:
+        if SCRAMBLED_LOW_FROM <= cycle < SCRAMBLED_LOW_FROM + SCRAMBLED_LOW_CYCLES:
+            return False
+        return scrambled_bit(cycle) == 1
+    return True
+
+
+def refill_gap(packet):
+    """Idle cycles after refill packet number packet of a sweep"""
+    return (packet * 53 + 17) % 151
+
+
+def bench_sweeps(banks):
+    """Every sweep that the testbench holds to the model, as (ROWS, STEPS, STRIDE, OFFSET,
+    ROUND_TRIP, TILES, drain plan, drain release, refill plan)"""
+    reset_stride, reset_offset = (2, 5) if banks == 10 else (4, 2)
+    sweeps = [
+        # workload
+        (1, 4, 3, 0, 12, 4), (2, 4, 3, 0, 12, 4), (3, 4, 0, 2, 8, 6),
+        (16, 4, reset_stride, reset_offset, 12, 16),
+        # refill, drain
+        (16, 3, 3, 0, 12, 4, DRAIN_HIGH, 0, REFILL_GAPS), (16, 1, 3, 0, 12, 1), (1, 2, 3, 0, 12, 1),
+        (8, 4, 1, 2, 5, 6), (16, 4, 2, 0, 12, 16, DRAIN_STALL), (3, 1, 3, 0, 12, 8, DRAIN_SCRAMBLED),
+        (16, 3, 0, 3, 12, 16), (16, 4, 0, 1, 8, 6), (16, 4, banks - 1, 6, 8, 6), (2, 1, 0, 2, 8, 8),
+        # core reset, handshakes, ring reset
+        (16, 4, 3, 0, 12, 6), (4, 3, 5, 2, 10, 3), (2, 2, 3, 0, 8, 2), (4, 2, 3, 0, 12, 1),
+        (3, 2, 5, 1, 9, 2), (2, 1, 3, 0, 12, 2), (2, 1, 3, 0, 12, 1),
+        (16, 4, 3, 0, 12, 8, DRAIN_HELD, HOLD_FOR_RING_RESETS), (4, 2, 3, 0, 12, 2, DRAIN_HELD, HOLD_FOR_RING_COMMIT),
+        # registers
+        (16, 4, 3, 0, 12, 6, DRAIN_HELD, HOLD_FOR_REGISTERS),
+        (5, 2, 6, 3, 7, 3), (6, 2, 6, 3, 7, 2), (4, 2, 5, 1, 9, 2),
+        # wrap
+        (4, 4, 0, 0, 12, 3), (5, 3, 1, 1, 4, 3), (6, 2, 2, 5, 24, 3), (16, 4, 3, 0, 12, 2),
+        (7, 4, 5, 3, 16, 2), (4, 1, 7, 7, 8, 4), (3, 4, 4, 2, 20, 3), (8, 3, 6, 1, 6, 2),
+        # formats, random start, write-back errors
+        (16, 1, 3, 0, 12, 3), (8, 2, 3, 0, 12, 4), (4, 2, 3, 0, 12, 3), (4, 2, 3, 0, 12, 2),
+        (16, 4, 3, 0, 12, 6, DRAIN_HELD, HOLD_FOR_WRITEBACK),
+    ]
+    sweeps += [(4, 2, 3, 0, 12, 1, DRAIN_HELD, HOLD_FOR_TAKE + offset) for offset in range(TAKE_OFFSETS)]
+    return [sweep + (DRAIN_HIGH, 0, REFILL_BURST)[len(sweep) - 6:] for sweep in sweeps]
+
+
+def sweep_figures(banks, sweep):
+    rows, steps, stride, offset, round_trip, tiles, drain_plan, release, refill_plan = sweep
+    config = SweepConfig(banks=banks, rows=rows, steps=steps, stride=stride, offset=offset,
+                         round_trip=round_trip, tiles=tiles)
+    options = {"drain_ready": lambda cycle: drain_plan_ready(drain_plan, release, cycle)}
+    if refill_plan == REFILL_GAPS:
+        options["refill_gaps"] = refill_gap
+    result = SweepModel(config, **options).run()
+    problems = sweep_violations(result)
+    if problems:
+        raise CheckFailed(f"sweep {sweep} with {banks} banks:\n  " + "\n  ".join(problems))
+
+    # cycles from the first bundle at the tap pins, which is its grant plus the tap latency
+    first = result.first_grant[0]
+    span = result.first_grant[tiles - 1] - first
+    bundle_sum = sum(grant - first for grant in result.grant_cycle)
+    drain_cycles = [cycle - first - TAP_LATENCY for _, cycle in result.drain_beats]
+
+    # cycles from the first refill beat
+    first_beat = result.refill_taken[0]
+    first_bundle = first + TAP_LATENCY - first_beat
+    refill_sum = sum(cycle - first_beat for cycle in result.refill_taken)
+    return [span, bundle_sum, drain_cycles[-1], sum(drain_cycles), first_bundle, refill_sum]
+
+
+def write_figures(path):
+    lines = []
+    for banks in BANK_COUNTS:
+        for sweep in bench_sweeps(banks):
+            figures = sweep_figures(banks, sweep)
+            print(f"BANKS {banks:2} sweep {sweep}: span {figures[0]}, last drain beat {figures[2]}")
+            lines.append("'{" + ", ".join(str(value) for value in (banks,) + sweep + tuple(figures)) + "}")
+    constants = [
+        ("DRAIN_PLAN_HIGH", DRAIN_HIGH), ("DRAIN_PLAN_STALL", DRAIN_STALL),
+        ("DRAIN_PLAN_SCRAMBLED", DRAIN_SCRAMBLED), ("DRAIN_PLAN_HELD", DRAIN_HELD),
+        ("REFILL_PLAN_BURST", REFILL_BURST), ("REFILL_PLAN_GAPS", REFILL_GAPS),
+        ("STALL_TOGGLE_FROM", STALL_TOGGLE_FROM), ("STALL_LOW_FROM", STALL_LOW_FROM),
+        ("STALL_LOW_CYCLES", STALL_LOW_CYCLES), ("STALL_SCRAMBLED_UNTIL", STALL_SCRAMBLED_UNTIL),
+        ("SCRAMBLED_LOW_FROM", SCRAMBLED_LOW_FROM), ("SCRAMBLED_LOW_CYCLES", SCRAMBLED_LOW_CYCLES),
+        ("HOLD_FOR_REGISTERS", HOLD_FOR_REGISTERS), ("HOLD_FOR_RING_RESETS", HOLD_FOR_RING_RESETS),
+        ("HOLD_FOR_RING_COMMIT", HOLD_FOR_RING_COMMIT), ("HOLD_FOR_WRITEBACK", HOLD_FOR_WRITEBACK),
+        ("HOLD_FOR_TAKE", HOLD_FOR_TAKE), ("TAKE_OFFSETS", TAKE_OFFSETS),
+    ]
+    text = [
+        "// Reference model figures for the testbench sweeps",
+        "//",
+        "// Generated by python3 model/window_buffer_model.py figures --out " + str(path) + " (make model).",
+        "// Regenerate the file rather than edit it.",
+        "",
+        "package window_buffer_model_figures;",
+        "",
+        "  // drain_tready and refill_tvalid plans, in cycles from the first refill beat (cycle 1)",
+    ]
+    text += [f"  localparam int {name} = {value};" for name, value in constants]
+    text += [
+        "",
+        "  // BANKS, ROWS, STEPS, STRIDE, OFFSET, ROUND_TRIP, TILES, drain plan, drain release, refill",
+        "  // plan, then the span to the last tile's first bundle, the sum over every bundle, the last",
+        "  // drain beat and the sum over every drain beat, in cycles from the first bundle at the tap",
+        "  // pins, and the first bundle and the sum over every refill beat, in cycles from the first",
+        "  // refill beat",
+        "  localparam int MODEL_KEYS = 10;",
+        "  localparam int MODEL_FIELDS = 16;",
+        f"  localparam int MODEL_SWEEPS = {len(lines)};",
+        "  localparam int MODEL_SWEEP [MODEL_SWEEPS][MODEL_FIELDS] = '{",
+    ]
+    text += ["    " + line + ("," if index < len(lines) - 1 else "") for index, line in enumerate(lines)]
+    text += ["  };", "", "endpackage"]
+    Path(path).write_text("\n".join(text) + "\n")
+    print(f"{len(lines)} sweeps written to {path}")
+
+
 # Single sweep
 
 def run_sweep(arguments):
@@ -571,6 +731,9 @@ def main():
 
     commands.add_parser("check", help="run the self-tests")
 
+    figures = commands.add_parser("figures", help="write the figures of the testbench sweeps")
+    figures.add_argument("--out", required=True)
+
     sweep = commands.add_parser("sweep", help="run one sweep and print its figures")
     defaults = SweepConfig()
     for name in ("banks", "rows", "steps", "stride", "offset", "round_trip", "tiles"):
@@ -582,6 +745,13 @@ def main():
         return run_checks()
     if arguments.command == "sweep":
         return run_sweep(arguments)
+    if arguments.command == "figures":
+        try:
+            write_figures(arguments.out)
+        except CheckFailed as failure:
+            print(f"FAIL {failure}", flush=True)
+            return 1
+        return 0
 
     started = time.monotonic()
     rows = build_table(min(max(arguments.processes, 1), 4))

@@ -28,23 +28,23 @@ With 8 banks:
 ==========  ======  ======  ======  =====  =====  ======
 ROUND_TRIP  STRIDE  OFFSET  cycles  waits  pairs  worst
 ==========  ======  ======  ======  =====  =====  ======
-4           4       2       128.00  0.0    5      225.62
+4           4       2       128.00  0.0    5      226.00
 5           2       0       128.00  0.0    2      224.00
-6           4       5       128.00  39.0   4      227.50
-7           3       0       128.00  0.0    4      224.00
-8           4       2       128.00  0.0    3      222.88
+6           4       5       128.00  39.0   4      227.00
+7           4       0       128.00  0.0    3      224.00
+8           4       2       128.00  0.0    3      223.00
 9           4       3       131.00  3.0    5      226.00
-10          4       5       128.00  51.0   4      223.75
-11          4       0       128.00  0.0    5      222.00
+10          4       5       128.00  51.0   4      224.00
+11          4       0       128.00  0.0    5      223.00
 12          4       2       128.00  0.0    5      223.12
 13          6       0       128.00  0.0    2      223.00
-14          2       2       128.00  40.0   4      224.00
-15          4       0       128.00  0.0    3      223.00
-16          4       2       128.00  0.0    3      222.75
-17          3       0       129.00  20.4   2      223.00
+14          2       2       128.00  40.0   4      223.00
+15          4       0       128.00  0.0    4      223.00
+16          4       2       128.00  0.0    2      223.25
+17          5       7       129.00  2.0    3      223.00
 18          4       5       128.00  75.0   2      223.00
 19          4       2       128.00  24.0   1      223.00
-20          4       2       128.00  0.0    3      222.00
+20          4       2       128.00  0.0    3      223.00
 21          2       0       128.00  4.0    1      223.00
 22          4       5       128.00  87.0   3      223.00
 23          4       0       128.00  0.0    3      223.00
@@ -59,24 +59,24 @@ ROUND_TRIP  STRIDE  OFFSET  cycles  waits  pairs  worst
 4           4       5       128.00  0.0    11     215.00
 5           4       8       131.00  3.0    22     216.00
 6           6       4       128.00  18.0   18     215.00
-7           4       1       128.00  0.0    22     215.00
+7           4       1       128.00  0.0    22     218.00
 8           3       7       128.00  0.0    21     215.00
 9           2       1       128.00  0.0    21     216.00
 10          2       2       128.00  0.0    15     216.00
 11          2       2       128.00  0.0    19     215.00
-12          2       5       128.00  0.0    22     215.00
-13          2       3       128.00  0.0    20     215.00
-14          4       5       128.00  0.0    18     215.00
+12          2       5       128.00  0.0    23     215.00
+13          2       3       128.00  0.0    20     216.00
+14          4       5       128.00  0.0    17     215.00
 15          1       7       128.00  0.0    11     215.00
-16          1       7       128.00  0.0    23     216.00
+16          1       7       128.00  0.0    24     215.00
 17          1       7       128.00  0.0    21     216.00
 18          1       7       128.00  0.0    17     216.00
 19          1       0       128.00  0.0    18     216.00
-20          2       2       128.00  0.0    21     216.00
-21          2       2       128.00  0.0    22     216.00
+20          2       2       128.00  0.0    21     215.00
+21          2       2       128.00  0.0    21     216.00
 22          2       5       128.00  0.0    19     216.00
 23          2       3       128.00  0.0    22     217.00
-24          4       5       128.00  0.0    19     216.50
+24          4       5       128.00  0.0    19     216.00
 ==========  ======  ======  ======  =====  =====  ======
 
 The slowest round trip needs 131.00 cycles per tile, against the
@@ -111,8 +111,8 @@ BANKS  STRIDE  OFFSET  cycles  waited write-back  aged word  write-back dependen
 10     5       1       128.00  0.00               0.00       0.00                   0.00               0.00
 10     6       1       128.00  0.00               0.00       0.00                   0.00               0.00
 10     7       2       128.00  0.00               0.00       0.00                   0.00               0.00
-10     8       1       131.00  3.00               0.00       0.00                   0.00               0.00
-10     9       5       128.00  0.00               0.00       0.00                   0.00               0.00
+10     8       3       131.00  3.00               0.00       0.00                   0.00               0.00
+10     9       4       128.00  0.00               0.00       0.00                   0.00               0.00
 =====  ======  ======  ======  =================  =========  =====================  =================  ================
 
 Write-back to tap distance
@@ -137,13 +137,15 @@ of a single row never cause. The sweep with ``ROWS`` 2 in the model's
 Timing in the model
 -------------------
 
-The plan leaves some cycle details to the design. The model takes them as
-follows, and the RTL must match them for the bench to see the same counts.
+The plan fixes these cycles in its sections on issue rules and the pipeline.
+The model takes them as follows, and the testbench holds every sweep that the
+model can represent to the model's figures.
 
-==============================================  ======================================================
+==============================================  ================================================================================
 event                                           cycle
-==============================================  ======================================================
-refill_tready high                              at most 3 beats in buffer and skid after the last edge
+==============================================  ================================================================================
+refill_tready high in t + 1                     fewer than 4 beats in skid and buffer at the start of t, counting one taken in t
+refill_tready high for plane m >= 2             from the second cycle after tile m - 2's first grant
 refill beat taken at the pins                   t
 beat written to the refill buffer               end of t + 1
 beat copied into the wings, requests its banks  t + 3 at the earliest
@@ -156,9 +158,10 @@ write-back first try, after a wait              W + 2, W + 3
 earliest grant of a bundle that reads it        cycle after the write-back's grant
 drain head requests its banks                   cycle after the row's last write-back grant
 drain word granted                              D
-drain word in its reserved place                D + 6
-beat to the output stage                        once all four words are in place
-==============================================  ======================================================
+drain word written into its reserved place      end of D + 6
+beat to the output stage                        D + 7 at the earliest, once the stage held at most one beat at the cycle's start
+beat at the drain pins                          D + 8 at the earliest
+==============================================  ================================================================================
 
 A write-back that waited and the next write-back on its first try are both
 granted in one cycle when their banks are free, so a bank's write data is
