@@ -56,9 +56,17 @@ ci:
 include flow/flow.mk
 include tests/tests.mk
 
-# Reduce the placed picture for the README
+# Reduce the placed and routed pictures for the README
 runs/place.png: $(FLOW_OUT)/place.png
+runs/route.png: $(FLOW_OUT)/route.png
+runs/place.png runs/route.png:
 	convert $< -resize 480x -colors 32 $@
+
+# Keep the full-size pictures with the run records, on 64 colours so that each stays near 1 MB
+runs/place_full.png: $(FLOW_OUT)/place.png
+runs/route_full.png: $(FLOW_OUT)/route.png
+runs/place_full.png runs/route_full.png:
+	convert $< -colors 64 $@
 
 # Write the hand-off views, one session a corner
 VIEWS := build/views

@@ -17,14 +17,18 @@ FLOW_UTILIZATION ?= 0.46
 # Placement
 FLOW_PLACE_DENSITY ?= 0.60
 
-export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY
+# Pictures, in pixels across the die
+FLOW_PICTURE_WIDTH ?= 2000
+
+export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY FLOW_PICTURE_WIDTH
 
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
 OPENROAD_ROUTE ?= openroad -no_init -no_splash -exit -threads 8
 KLAYOUT ?= klayout
 YOSYS ?= yosys
 TIMED = /usr/bin/time -f '%e s, %M kB' -o $(FLOW_OUT)/$(1).time
-PICTURE = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_OUT))/xdg openroad -no_init -no_splash -gui -exit flow/picture.tcl
+GUI = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_OUT))/xdg openroad -no_init -no_splash -gui -exit
+PICTURE = $(GUI) flow/picture.tcl
 
 .PHONY: synth floorplan global_place place picture cts global_route route eco vt_swap final gds route_picture
 .PHONY: ir check_floorplan clock_report power_sources FORCE
@@ -83,9 +87,10 @@ $(FLOW_OUT)/place.inputs: $(FLOW_OUT)/3_1_place_gp.odb FORCE
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.inputs
 	$(call TIMED,place) $(OPENROAD) -log $(FLOW_OUT)/place.log flow/place.tcl > /dev/null
 
-$(FLOW_OUT)/place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl
+$(FLOW_OUT)/place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl flow/picture_marks.tcl
 	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
-	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ $(PICTURE) > $(FLOW_OUT)/place_picture.log 2>&1
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ $(PICTURE) > $(FLOW_OUT)/place_picture.log 2>&1 || { tail -3 $(FLOW_OUT)/place_picture.log; exit 1; }
+	@grep '^picture:' $(FLOW_OUT)/place_picture.log
 
 # Clock trees, then setup and hold repair at both corners
 $(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/3_place.odb FORCE
@@ -142,9 +147,10 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb flow/gds.py
 	$(call TIMED,gds) $(KLAYOUT) -zz -r flow/gds.py > $(FLOW_OUT)/gds.log 2>&1
 	@tail -1 $(FLOW_OUT)/gds.log
 
-$(FLOW_OUT)/route.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl
+$(FLOW_OUT)/route.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl flow/picture_marks.tcl
 	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
-	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ FLOW_PICTURE_ROUTING=1 $(PICTURE) > $(FLOW_OUT)/route_picture.log 2>&1
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ FLOW_PICTURE_ROUTING=1 $(PICTURE) > $(FLOW_OUT)/route_picture.log 2>&1 || { tail -3 $(FLOW_OUT)/route_picture.log; exit 1; }
+	@grep '^picture:' $(FLOW_OUT)/route_picture.log
 
 # Clock skew at the port registers, judged on the final parasitics once they exist, else after the tree
 clock_report: $(FLOW_OUT)/4_cts.odb
