@@ -31,6 +31,7 @@ GUI = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_OUT))/xdg openr
 PICTURE = $(GUI) flow/picture.tcl
 
 .PHONY: synth floorplan global_place place picture cts global_route route eco vt_swap final gds route_picture
+.PHONY: congestion_picture
 .PHONY: ir check_floorplan clock_report power_sources FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -46,6 +47,7 @@ vt_swap: $(FLOW_OUT)/5_4_vt.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 route_picture: $(FLOW_OUT)/route.png
+congestion_picture: $(FLOW_OUT)/congestion.png
 
 # A stage reruns when the hash of its inputs and settings changes, never for a newer date alone.
 # Each .inputs file is rewritten only when its content differs.
@@ -151,6 +153,12 @@ $(FLOW_OUT)/route.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl flow/picture_mar
 	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
 	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ FLOW_PICTURE_ROUTING=1 $(PICTURE) > $(FLOW_OUT)/route_picture.log 2>&1 || { tail -3 $(FLOW_OUT)/route_picture.log; exit 1; }
 	@grep '^picture:' $(FLOW_OUT)/route_picture.log
+
+# Congestion map and overflow at global route, from the router's gcell grid
+$(FLOW_OUT)/congestion.png: $(FLOW_OUT)/5_1_grt.odb flow/congestion_picture.tcl flow/picture_marks.tcl
+	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ $(GUI) flow/congestion_picture.tcl > $(FLOW_OUT)/congestion_picture.log 2>&1 || { tail -3 $(FLOW_OUT)/congestion_picture.log; exit 1; }
+	@grep -E '^(picture|congestion):' $(FLOW_OUT)/congestion_picture.log
 
 # Clock skew at the port registers, judged on the final parasitics once they exist, else after the tree
 clock_report: $(FLOW_OUT)/4_cts.odb
