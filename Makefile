@@ -65,8 +65,9 @@ runs/place.png runs/route.png:
 # Keep the full-size pictures with the run records, on 64 colours so that each stays near 1 MB
 runs/place_full.png: $(FLOW_OUT)/place.png
 runs/route_full.png: $(FLOW_OUT)/route.png
+runs/clock_tree.png: $(FLOW_OUT)/clock_tree.png
 runs/congestion.png: $(FLOW_OUT)/congestion.png
-runs/place_full.png runs/route_full.png runs/congestion.png:
+runs/place_full.png runs/route_full.png runs/clock_tree.png runs/congestion.png:
 	convert $< -colors 64 $@
 
 # Write the hand-off views, one session a corner

@@ -31,7 +31,7 @@ GUI = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_OUT))/xdg openr
 PICTURE = $(GUI) flow/picture.tcl
 
 .PHONY: synth floorplan global_place place picture cts global_route route eco vt_swap final gds route_picture
-.PHONY: congestion_picture
+.PHONY: clock_picture congestion_picture
 .PHONY: ir check_floorplan clock_report power_sources FORCE
 
 synth: $(FLOW_OUT)/1_synth.v
@@ -47,6 +47,7 @@ vt_swap: $(FLOW_OUT)/5_4_vt.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 route_picture: $(FLOW_OUT)/route.png
+clock_picture: $(FLOW_OUT)/clock_tree.png
 congestion_picture: $(FLOW_OUT)/congestion.png
 
 # A stage reruns when the hash of its inputs and settings changes, never for a newer date alone.
@@ -153,6 +154,12 @@ $(FLOW_OUT)/route.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl flow/picture_mar
 	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
 	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ FLOW_PICTURE_ROUTING=1 $(PICTURE) > $(FLOW_OUT)/route_picture.log 2>&1 || { tail -3 $(FLOW_OUT)/route_picture.log; exit 1; }
 	@grep '^picture:' $(FLOW_OUT)/route_picture.log
+
+# Clock nets, root buffers, clock buffers and clock gates after the tree
+$(FLOW_OUT)/clock_tree.png: $(FLOW_OUT)/4_cts.odb flow/clock_picture.tcl flow/picture_marks.tcl
+	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
+	FLOW_PICTURE_DB=$< FLOW_PICTURE=$@ $(GUI) flow/clock_picture.tcl > $(FLOW_OUT)/clock_picture.log 2>&1 || { tail -3 $(FLOW_OUT)/clock_picture.log; exit 1; }
+	@grep -E '^(picture|clock picture):' $(FLOW_OUT)/clock_picture.log
 
 # Congestion map and overflow at global route, from the router's gcell grid
 $(FLOW_OUT)/congestion.png: $(FLOW_OUT)/5_1_grt.odb flow/congestion_picture.tcl flow/picture_marks.tcl
