@@ -72,9 +72,19 @@ ci:
 include flow/flow.mk
 include tests/tests.mk
 
-# Reduce the placed picture for the README
+# Reduce the placed and routed pictures for the README
 runs/place.png: $(FLOW_OUT)/place.png
+runs/route.png: $(FLOW_OUT)/route.png
+runs/place.png runs/route.png:
 	convert $< -resize 480x -colors 32 $@
+
+# Keep the full-size pictures with the run records, on 64 colours so that each stays near 1 MB
+runs/place_full.png: $(FLOW_OUT)/place.png
+runs/route_full.png: $(FLOW_OUT)/route.png
+runs/clock_tree.png: $(FLOW_OUT)/clock_tree.png
+runs/congestion.png: $(FLOW_OUT)/congestion.png
+runs/place_full.png runs/route_full.png runs/clock_tree.png runs/congestion.png:
+	convert $< -colors 64 $@
 
 # Write the hand-off views, one session a corner
 VIEWS := build/views
