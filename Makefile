@@ -76,12 +76,24 @@ include tests/tests.mk
 runs/place.png: $(FLOW_OUT)/place.png
 	convert $< -resize 480x -colors 32 $@
 
-# Write the hand-off views, one session a corner
-VIEWS := build/views
-handoff: $(FLOW_OUT)/6_final.gds
-	FLOW_CORNER=slow FLOW_VIEWS=$(VIEWS) openroad -no_init -no_splash -exit -threads 4 -log build/views_slow.log flow/handoff.tcl > /dev/null
-	FLOW_CORNER=fast FLOW_VIEWS=$(VIEWS) openroad -no_init -no_splash -exit -threads 4 -log build/views_fast.log flow/handoff.tcl > /dev/null
-	ls -l $(VIEWS)
+# Hand-off views from one database, each timing view in a session with its corner alone
+HANDOFF_DB ?= $(FLOW_OUT)/6_final.odb
+HANDOFF_SPEF ?= $(FLOW_OUT)/6_final.spef
+HANDOFF_GDS ?= $(FLOW_OUT)/6_final.gds
+HANDOFF_VIEWS ?= build/views
+HANDOFF_RUN ?= unnamed
+HANDOFF_BENCH ?= 1
+export HANDOFF_DB HANDOFF_SPEF HANDOFF_GDS HANDOFF_VIEWS HANDOFF_RUN HANDOFF_BENCH
+
+.PHONY: pin-map
+
+handoff: $(HANDOFF_DB) $(HANDOFF_GDS)
+	bash scripts/handoff.sh
+
+# Regenerate the pin map of the integration guide
+pin-map: $(HANDOFF_DB)
+	PIN_MAP_DB=$(HANDOFF_DB) PIN_MAP_TABLE=doc/pin_map.rst PIN_MAP_LIST=build/pins.txt \
+	  openroad -no_init -no_splash -exit scripts/pin_map.tcl
 
 # Run the project's own checks on the final database and netlist
 # Run every check even when one fails, and fail at the end if any did

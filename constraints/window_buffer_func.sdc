@@ -14,10 +14,7 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_case_analysis 0 [get_ports scan_enable]
 
 # Drivers and loads
-# The timing views are written without a driving cell, which write_timing_model would count into every arc.
-if {![info exists handoff_view]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # On-chip variation
