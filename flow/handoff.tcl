@@ -13,15 +13,16 @@ read_db $database
 set ::clock_tree_built 1
 puts "handoff: $database at the $corner corner"
 
-# Strip the port drivers from this corner's functional constraints
-# write_timing_model counts the clock port's driving cell into every arc, so the view is written without one.
+# Strip the port drivers and loads from this corner's functional constraints
+# write_timing_model counts the clock port's driving cell into every arc, and it counts an output load
+# twice into every clock-to-output arc (about 11 ps at SS for 4 fF), so the view is written without either.
 set mode_sdc $views/window_buffer_func_$corner.sdc
 set view_sdc $scratch/window_buffer_view_$corner.sdc
 set source [open $mode_sdc]
 set target [open $view_sdc w]
 set dropped 0
 while {[gets $source line] >= 0} {
-  if {[string match set_driving_cell* $line]} {
+  if {[string match set_driving_cell* $line] || [string match set_load* $line]} {
     incr dropped
     continue
   }
@@ -29,8 +30,8 @@ while {[gets $source line] >= 0} {
 }
 close $source
 close $target
-if {$dropped == 0} {
-  error "handoff: $mode_sdc sets no driving cell, so the view constraints cannot be told from it"
+if {$dropped != 2} {
+  error "handoff: $mode_sdc holds $dropped driver and load lines, expected one of each"
 }
 read_sdc $view_sdc
 
@@ -39,6 +40,7 @@ if {$spef ne ""} {
   read_spef $spef
   puts "handoff: parasitics from $spef"
 } else {
+  apply_design_settings
   estimate_parasitics -placement
   puts "handoff: no SPEF given, parasitics estimated from placement"
 }

@@ -32,17 +32,29 @@ mkdir -p "$views/scratch" || fail "cannot create $views"
 export HANDOFF_DB=$database HANDOFF_SPEF=$spef HANDOFF_VIEWS=$views HANDOFF_RUN=$run
 step "database $database, parasitics ${spef:-estimated from placement}, run $run"
 
-# Write the constraints of each mode and corner, each in a session of its own
+# Write the constraints of each mode and corner, four sessions of one thread side by side
+step "constraints of both modes at both corners"
+pids=()
 for corner in slow fast; do
   for mode in func shift; do
-    sdc=$views/window_buffer_${mode}_$corner.sdc
-    step "constraints $mode at the $corner corner"
-    FLOW_CORNER=$corner HANDOFF_MODE=$mode HANDOFF_SDC=$sdc \
-      $openroad -log "$views/scratch/constraints_${mode}_$corner.log" scripts/handoff_constraints.tcl > /dev/null \
-      || fail "constraints $mode $corner (see $views/scratch/constraints_${mode}_$corner.log)"
-    grep '^handoff_constraints: .*arrival' "$views/scratch/constraints_${mode}_$corner.log"
+    FLOW_CORNER=$corner HANDOFF_MODE=$mode HANDOFF_SDC=$views/window_buffer_${mode}_$corner.sdc \
+      openroad -no_init -no_splash -exit -threads 1 -log "$views/scratch/constraints_${mode}_$corner.log" \
+      scripts/handoff_constraints.tcl > /dev/null &
+    pids+=($!)
   done
 done
+status=0
+for pid in "${pids[@]}"; do
+  wait "$pid" || status=1
+done
+for corner in slow fast; do
+  for mode in func shift; do
+    log=$views/scratch/constraints_${mode}_$corner.log
+    grep '^handoff_constraints: .*arrival' "$log"
+    [ -s "$views/window_buffer_${mode}_$corner.sdc" ] || { status=1; echo "handoff: no $mode constraints at the $corner corner (see $log)"; }
+  done
+done
+[ $status -eq 0 ] || fail "constraints (see $views/scratch/constraints_*.log)"
 
 # Write the timing view of each corner, and the abstract and netlist in the slow session
 for corner in slow fast; do
@@ -121,7 +133,7 @@ changes=$(git status --porcelain)
   echo "commit $(git rev-parse HEAD)"
   if [ -n "$changes" ]; then
     echo "tree dirty"
-    echo "$changes" | sed 's/^/changed /'
+    echo "$changes" | sed 's/^.../changed /'
   else
     echo "tree clean"
   fi

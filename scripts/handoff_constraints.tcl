@@ -15,6 +15,7 @@ read_sdc constraints/window_buffer_$mode.sdc
 if {$spef ne ""} {
   read_spef $spef
 } else {
+  apply_design_settings
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
