@@ -85,7 +85,7 @@ HANDOFF_RUN ?= unnamed
 HANDOFF_BENCH ?= 1
 export HANDOFF_DB HANDOFF_SPEF HANDOFF_GDS HANDOFF_VIEWS HANDOFF_RUN HANDOFF_BENCH
 
-.PHONY: pin-map
+.PHONY: pin-map handoff-check handoff-check-selftest
 
 handoff: $(HANDOFF_DB) $(HANDOFF_GDS)
 	bash scripts/handoff.sh
@@ -95,7 +95,15 @@ pin-map: $(HANDOFF_DB)
 	PIN_MAP_DB=$(HANDOFF_DB) PIN_MAP_TABLE=doc/pin_map.rst PIN_MAP_LIST=build/pins.txt \
 	  openroad -no_init -no_splash -exit scripts/pin_map.tcl
 
-# Run the project's own checks on the final database and netlist
+# Read every view back
+handoff-check:
+	bash scripts/check_handoff.sh $(HANDOFF_VIEWS)
+
+# Show each read-back failing on a damaged copy of the views
+handoff-check-selftest:
+	bash tests/cases/damage_views.sh $(HANDOFF_VIEWS) build/damaged_views
+
+# Run the project's own checks on the final database, its netlist and its hand-off views
 # Run every check even when one fails, and fail at the end if any did
 own-checks: $(FLOW_OUT)/6_final.odb
 	@status=0; \
@@ -106,6 +114,7 @@ own-checks: $(FLOW_OUT)/6_final.odb
 	$(MAKE) scan-sim SCAN_CHAINS=$(FLOW_OUT)/scan_chains_final.txt || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) netlist-bench || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "own-checks: at least one check failed"; fi; \
 	exit $$status
 

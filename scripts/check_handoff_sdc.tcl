@@ -1,0 +1,67 @@
+# Netlist, parasitics and constraints read back in OpenSTA
+
+source flow/setup.tcl
+set netlist_file $::env(CHECK_NETLIST)
+set spef_file $::env(CHECK_SPEF)
+set sdc_file $::env(CHECK_SDC)
+set corner $::env(FLOW_CORNER)
+set failures 0
+
+proc result {name passed detail} {
+  if {$passed} {
+    puts "check_handoff_sdc: ok    $name: $detail"
+  } else {
+    puts "check_handoff_sdc: FAIL  $name: $detail"
+    incr ::failures
+  }
+}
+
+foreach file [list $netlist_file $spef_file $sdc_file] {
+  if {![file exists $file]} {
+    puts "check_handoff_sdc: FAIL  $file is missing"
+    exit 1
+  }
+}
+
+# Read the kit's cells at this corner, the netlist and its parasitics
+foreach lib [dict get [dict create slow $slow_libs fast $fast_libs] $corner] {
+  read_liberty $lib
+}
+read_liberty $sram_lib
+read_verilog $netlist_file
+link_design window_buffer
+read_spef $spef_file
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+set unannotated -1
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+result parasitics [expr {$unannotated == 0}] "$unannotated unannotated drivers after $spef_file"
+
+# Read the constraints with no other file, catching every warning
+sta::redirect_string_begin
+read_sdc $sdc_file
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+set warnings [regexp -all -line {^\[?(WARNING|ERROR)|^Warning|^Error} $messages]
+result sdc_reads [expr {$warnings == 0}] "$warnings warnings while reading $sdc_file"
+set_propagated_clock [all_clocks]
+
+# Every endpoint constrained
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+set setup_messages [sta::redirect_string_end]
+puts -nonewline $setup_messages
+result constrained [expr {[string trim $setup_messages] eq ""}] "check_setup [expr {[string trim $setup_messages] eq "" ? "is clean" : "reports the lines above"}]"
+
+# Report the worst slacks for the record
+set setup_slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+set hold_slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts "check_handoff_sdc: worst setup slack $setup_slack ps, worst hold slack $hold_slack ps at the $corner corner"
+
+# Report the verdict
+if {$failures} {
+  puts "check_handoff_sdc: $failures checks failed"
+  exit 1
+}
+puts "check_handoff_sdc: PASS"
