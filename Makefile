@@ -91,7 +91,7 @@ handoff: $(HANDOFF_DB) $(HANDOFF_GDS)
 	bash scripts/handoff.sh
 
 # Regenerate the pin map of the integration guide
-pin-map: $(HANDOFF_DB)
+pin-map:
 	PIN_MAP_DB=$(HANDOFF_DB) PIN_MAP_TABLE=doc/pin_map.rst PIN_MAP_LIST=build/pins.txt \
 	  openroad -no_init -no_splash -exit scripts/pin_map.tcl
 

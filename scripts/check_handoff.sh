@@ -113,7 +113,7 @@ else
   pids=()
   for corner in slow fast; do
     for mode in func shift; do
-      FLOW_CORNER=$corner CHECK_NETLIST=$views/window_buffer.v CHECK_SPEF=$views/window_buffer.spef \
+      FLOW_CORNER=$corner CHECK_MODE=$mode CHECK_NETLIST=$views/window_buffer.v CHECK_SPEF=$views/window_buffer.spef \
         CHECK_SDC=$views/window_buffer_${mode}_$corner.sdc \
         sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > "$out/sdc_${mode}_$corner.log" 2>&1 &
       pids+=($!)
