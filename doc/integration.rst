@@ -127,8 +127,8 @@ edge at mid-height. The block has no cells there and no shapes at all on M1
 to M4, power included. Its rows are cut around the region, and the abstract
 leaves M1 to M4 open over it.
 
-Above M4 the region belongs to the block. Its M5 to M7 signal wires cross
-it, and its supply straps run over it on M5 to M9. You can supply the
+Above M4 the region belongs to the block. The block may route signals over
+it on M5 to M7, and its supply straps run over it on M5 to M9. You can supply the
 monitor from the M5 straps that cross the region, with V4 vias down to the
 monitor's own M4. They run north to south, 0.12 um wide, in pairs 5.4 um
 apart.
