@@ -53,7 +53,7 @@ proc port_delays {clock inputs outputs budget} {
   return [join $lines \n]
 }
 
-set commit [string trim [exec git rev-parse --short HEAD]]
+set commit [string range $::env(HANDOFF_COMMIT) 0 6]
 set clk_mean [dict get $arrival clk]
 set ring_mean [dict get $arrival ring_clk]
 set mode_name [dict get {func functional shift "scan shift"} $mode]
