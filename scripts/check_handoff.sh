@@ -81,6 +81,11 @@ CHECK_GDS=$views/window_buffer.gds CHECK_LEF=$views/window_buffer.lef \
   || failed "layout (see $out/gds.log)"
 grep '^check_handoff_gds: ' "$out/gds.log"
 
+# Hold the chain description to the netlist, and the bench figures and keep-out report to the run and the plan
+step "chains, bench figures and keep-out"
+python3 scripts/check_handoff_files.py "$views" > "$out/files.log" 2>&1 || failed "chains, bench figures or keep-out (see $out/files.log)"
+grep '^check_handoff_files: ' "$out/files.log"
+
 # Time the sampled ports on the database at each corner, two sessions side by side
 step "the block's own timing at both corners"
 for corner in slow fast; do

@@ -40,9 +40,14 @@ result parasitics [expr {$unannotated == 0}] "$unannotated unannotated drivers a
 
 # Read the constraints with no other file, catching every warning
 sta::redirect_string_begin
-read_sdc $sdc_file
+set stopped [catch {read_sdc $sdc_file} stop_message]
 set messages [sta::redirect_string_end]
 puts -nonewline $messages
+if {$stopped} {
+  result sdc_reads 0 "read_sdc stopped on $sdc_file: $stop_message"
+  puts "check_handoff_sdc: $failures checks failed"
+  exit 1
+}
 set warnings [regexp -all -line {^\[?(WARNING|ERROR)|^Warning|^Error} $messages]
 result sdc_reads [expr {$warnings == 0}] "$warnings warnings while reading $sdc_file"
 set_propagated_clock [all_clocks]

@@ -27,6 +27,10 @@ echo "damage_views: the slow timing view in place of the fast one"
 sed -i 's/writeback_data\[\*\]/writeback_dat[*]/' "$damaged/window_buffer_func_slow.sdc"
 echo "damage_views: functional constraints naming writeback_dat[*]"
 
+# Drop one flop from the chain description
+sed -i '0,/^u_/{/^u_/d}' "$damaged/window_buffer_scan_chains.txt"
+echo "damage_views: chain description with one flop fewer"
+
 # Run the read-back and expect each damage to be found
 bash scripts/check_handoff.sh -o build/handoff_check_selftest "$damaged" > build/handoff_check_selftest.log 2>&1
 status=$?
@@ -41,7 +45,8 @@ for expected in \
     'check_handoff_lef: FAIL  obstruction_M1' \
     'check_handoff_gds: FAIL  pin_labels' \
     'check_handoff_lib: fast: FAIL  setup writeback_valid' \
-    'check_handoff_sdc: func slow: FAIL  sdc_reads'; do
+    'check_handoff_sdc: func slow: FAIL  sdc_reads' \
+    'check_handoff_files: FAIL  chain_lengths'; do
   if grep -q -F "$expected" build/handoff_check_selftest.log; then
     echo "damage_views: found   $expected"
   else
