@@ -79,6 +79,10 @@ typical-only Liberty, so the views' SRAM paths are estimates.
   keep-out open on M1 to M4 only.
 * The layout must have ``window_buffer`` as its only top cell, the outline
   of the abstract, and a label and pin shape for every pin of the abstract.
+* The chain description must list every scan flop of the netlist once,
+  chains 0 to 14 on ``clk`` and chain 15 on ``ring_clk``. The bench file must
+  name the manifest's run and the views' netlist and stay within every bound,
+  and the keep-out report must place the region as below with nothing inside.
 * Each timing view is read into OpenSTA under a wrapper with propagated
   clocks. The setup margins of 13 inputs across the interfaces, and the
   clock-to-output delays of 12 outputs, must equal the block's own timing on
