@@ -29,6 +29,7 @@ step() {
 [ "$run" != unnamed ] || echo "handoff: the run has no name (HANDOFF_RUN), so the manifest says unnamed"
 rm -rf "$views"
 mkdir -p "$views/scratch" || fail "cannot create $views"
+
 # Take the commit and the state of the tree before any view is written
 commit=$(git rev-parse HEAD) || fail "no git commit"
 changes=$(git status --porcelain)
