@@ -66,8 +66,9 @@ apply its own. The views give the block's clock insertion delay from the
 ``clk`` and ``ring_clk`` ports as the clock tree path of those pins, so time
 the top level with propagated clocks. With an ideal clock, OpenSTA leaves the
 insertion delay out of every clock-to-output delay. The tool lists VDD and
-VSS as plain input pins without arcs. Every SRAM arc rests on the macro's
-typical-only Liberty, so the views' SRAM paths are estimates.
+VSS as plain input pins without arcs. Every arc of the views ends at the first
+register behind an input or starts at the last register before an output, so
+none passes an SRAM.
 
 ``make handoff-check`` reads every view back:
 
@@ -210,8 +211,7 @@ registers that talk to the block to that figure.
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins.
 Each reaches only a two-flop synchronizer, so its clock must run while it is
 low. A reset pulse shorter than one period of its clock may be missed. The
-path from each reset pin to its synchronizer is
-bounded to 943 ps.
+path from each reset pin to its synchronizer is bounded to 943 ps.
 
 Drive every input from a cell no stronger than BUFx4_ASAP7_75t_L, and load
 every output with at most 4 fF. The block was closed with exactly these.
@@ -311,8 +311,7 @@ no layout and a simulation model that ORs each write into the old word. The
 block therefore times every SRAM arc with a 10% derate, and the following
 figures are estimates:
 
-* every slack on an SRAM path, in the block's sign-off and in the timing
-  views;
+* every slack on an SRAM path in the block's sign-off;
 * power and static IR drop, which take each SRAM as 3.5 mW at full rate.
 
 The layout holds each SRAM as an empty cell, so DRC and LVS see it as a black
