@@ -19,7 +19,8 @@ shift $((OPTIND - 1))
 [ $# -eq 1 ] || usage
 views=$1
 
-# Each view is within this of the block's own timing; see the integration notes, Views
+# A timing view must match the block's own timing to 1 ps, since both time the same netlist and
+# parasitics without derates and the view keeps five decimals of a ps
 tolerance_ps=1
 
 failures=0
