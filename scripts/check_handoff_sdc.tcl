@@ -31,12 +31,33 @@ read_liberty $sram_lib
 read_verilog $netlist_file
 link_design window_buffer
 read_spef $spef_file
+
+# Every driver with a load annotated
+# The tree's dummy loads (clkload*) drive nets without a load, which have no parasitics to annotate.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set unannotated -1
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-result parasitics [expr {$unannotated == 0}] "$unannotated unannotated drivers after $spef_file"
+set found -1
+regexp {Found (\d+) unannotated drivers} $annotation -> found
+set loaded {}
+set unloaded 0
+foreach line [split $annotation \n] {
+  set pin_name [string trim $line]
+  if {$pin_name eq "" || [string match Found* $pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    lappend loaded "$pin_name (not found)"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    incr unloaded
+  } else {
+    lappend loaded $pin_name
+  }
+}
+result parasitics [expr {$found >= 0 && [llength $loaded] == 0}] \
+  "[llength $loaded] unannotated drivers with a load after $spef_file[expr {[llength $loaded] ? " ([lrange $loaded 0 4])" : ""}], $unloaded without a load left out"
 
 # Read the constraints with no other file, catching every warning
 sta::redirect_string_begin
