@@ -86,14 +86,34 @@ runs/congestion.png: $(FLOW_OUT)/congestion.png
 runs/place_full.png runs/route_full.png runs/clock_tree.png runs/congestion.png:
 	convert $< -colors 64 $@
 
-# Write the hand-off views, one session a corner
-VIEWS := build/views
-handoff: $(FLOW_OUT)/6_final.gds
-	FLOW_CORNER=slow FLOW_VIEWS=$(VIEWS) openroad -no_init -no_splash -exit -threads 4 -log build/views_slow.log flow/handoff.tcl > /dev/null
-	FLOW_CORNER=fast FLOW_VIEWS=$(VIEWS) openroad -no_init -no_splash -exit -threads 4 -log build/views_fast.log flow/handoff.tcl > /dev/null
-	ls -l $(VIEWS)
+# Hand-off views from one database, each timing view in a session with its corner alone
+HANDOFF_DB ?= $(FLOW_OUT)/6_final.odb
+HANDOFF_SPEF ?= $(FLOW_OUT)/6_final.spef
+HANDOFF_GDS ?= $(FLOW_OUT)/6_final.gds
+HANDOFF_VIEWS ?= build/views
+HANDOFF_RUN ?= unnamed
+HANDOFF_BENCH ?= 1
+export HANDOFF_DB HANDOFF_SPEF HANDOFF_GDS HANDOFF_VIEWS HANDOFF_RUN HANDOFF_BENCH
 
-# Run the project's own checks on the final database and netlist
+.PHONY: pin-map handoff-check handoff-check-selftest
+
+handoff: $(HANDOFF_DB) $(HANDOFF_GDS)
+	bash scripts/handoff.sh
+
+# Regenerate the pin map of the integration guide
+pin-map:
+	PIN_MAP_DB=$(HANDOFF_DB) PIN_MAP_TABLE=doc/pin_map.rst PIN_MAP_LIST=build/pins.txt \
+	  openroad -no_init -no_splash -exit scripts/pin_map.tcl
+
+# Read every view back
+handoff-check:
+	bash scripts/check_handoff.sh $(HANDOFF_VIEWS)
+
+# Show each read-back failing on a damaged copy of the views
+handoff-check-selftest:
+	bash tests/cases/damage_views.sh $(HANDOFF_VIEWS) build/damaged_views
+
+# Run the project's own checks on the final database, its netlist and its hand-off views
 # Run every check even when one fails, and fail at the end if any did
 own-checks: $(FLOW_OUT)/6_final.odb
 	@status=0; \
@@ -104,6 +124,7 @@ own-checks: $(FLOW_OUT)/6_final.odb
 	$(MAKE) scan-sim SCAN_CHAINS=$(FLOW_OUT)/scan_chains_final.txt || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) netlist-bench || status=1; \
+	$(MAKE) handoff-check || status=1; \
 	if [ $$status -ne 0 ]; then echo "own-checks: at least one check failed"; fi; \
 	exit $$status
 
