@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
 second reading of the revised plan added the cases R1 to R4. Sign-off runs
-r12 and r13 after the RTL freeze added F1 and F2, and comparing the reference
+r12 and r13 after the RTL freeze added F1 to F4, and comparing the reference
 model with the RTL cycle by cycle added M1. The last column names the bench
 run or flow run that covers the finding.
 
@@ -107,12 +107,22 @@ run or flow run that covers the finding.
      - Registers held bits that never change. In run r13 the D pins of 208 ``beat_data`` flops (the low fraction bits of widened binary16 points) hung on one TIELO cell with 0.61 ns of slew against 0.32 ns, and in runs r12 and r13 the rtl check stopped on the constant tile column bits listed under ``[[retimed]]``.
      - medium
      - Refill registers hold 19 bits a point and the wings put the zeros back. Tile columns hold their upper three bits and the lag start its upper seven. The synthesis ``keep`` and the ``[[retimed]]`` entry were removed.
-     - ``make check-constant-flops`` on ``make synth`` (208 flops on the freeze netlist, none after), ``make check-constant-flops-selftest``, ``make bench``. No layout run yet
+     - ``make check-constant-flops`` on ``make synth`` (208 flops on the freeze netlist, none after), ``make check-constant-flops-selftest``, ``make bench``; sign-off's rtl check on a tree database of the new RTL (pass). Run r14 for the slew
    * - F2
      - The enables of the refill head gate and the wings' tap, refill and drain request gates waited for same-cycle grants, while the gates see the clock 140 to 200 ps early. In run r12 setup repair started from -118.8 ps at the head gate's enable and added 5,266 hold buffers.
      - medium
      - Each of the four gates takes its enable from a register set a cycle earlier, true whenever a load can happen. The registers behind it load only on the exact load, and an assertion checks that no load comes while the enable is low.
-     - ``make bench`` with the new assertions, CI's sign-off function run (bench, coverage, mutants), ``make four-state-rtl four-state-synth``. No layout run yet
+     - ``make bench`` with the new assertions, CI's sign-off function run (bench, coverage, mutants), ``make four-state-rtl four-state-synth``. After the tree of the trial before run r14 the head gate's enable had +475 ps of setup slack, but the grant now reaches the refill slot registers' hold multiplexers, the new limiting path at global route
+   * - F3
+     - One of 1,337 port registers (``u_writeback_input.data[204]``) hung on an upper level of its gate's tree, beside 11 clock buffers, and was clocked 60.6 ps ahead of the mean at SS against the 47.15 ps port skew limit (runs r12 and r13).
+     - medium
+     - After the tree is built, every register on a net that also drives clock buffers moves to the nearest leaf net below it (``move_registers_to_leaves`` in ``flow/clock.tcl``).
+     - ``make clock_report`` after run r14's tree (worst port register 21.6 ps from the mean at SS, 30 ps bound); sign-off's clocks check once r14 reaches it
+   * - F4
+     - A clock gate with a few hundred registers had a deep tree below it, so it saw the clock 140 to 200 ps ahead of its registers, and its enable's setup check lost that much (runs r12 and r13).
+     - medium
+     - Before the tree is built, each gate with more than 32 registers gets a copy beside every group of about 32 of them (``split_clock_gates`` in ``flow/clock.tcl``). The tree builder still puts two buffer levels below each copy.
+     - Tree trial on one placement (the gates led their registers by 94 ps on average, against 116 ps with whole gates); ``report_gate_arrivals`` in run r14's tree stage (84 to 152 ps, 94 ps on average; 5,019 hold buffers against 5,266 in r12)
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium

@@ -358,6 +358,19 @@ whenever the load can happen, and the registers behind it load only on the
 exact load.
 ``scan_enable`` also holds every SRAM's chip enable low.
 
+Before the tree is built, each clock gate with more than 32 registers is
+given a copy beside every group of about 32 of its registers, found by
+halving the group along its wider side until it is small enough. Each copy
+takes the gate's enable and test enable and stands at the centre of its
+group, so that no gate drives a branch that crosses the block. The 67 gates
+of the RTL become 283 in the layout. The tree builder still puts two buffer
+levels below each copy, so a gate leads its registers by 84 to 152 ps (94 ps
+on average) after the tree of run r14. With the whole gates a trial on the
+same placement gave 84 to 145 ps (116 ps on average), and runs r12 and r13
+140 to 200 ps at the largest gates. After the tree is built, a register that the
+builder left on a net that also drives clock buffers is moved to the nearest
+leaf net below it, so that every port register hangs on a leaf.
+
 Each reset pin drives only its ``reset_synchronizer``, two flops without a
 reset of their own, and the logic behind it sees a synchronous reset. A clock
 must therefore run while its reset is asserted.
