@@ -37,11 +37,15 @@ repair_timing -setup -setup_margin 8 -repair_tns 25 -max_utilization 64 -verbose
 add_sram_hold_margin 10
 repair_hold 5 64
 
-# Strengthen or buffer the clock drivers whose sinks see a slow clock edge
+# Strengthen the clock drivers whose sinks see a slow clock edge
 # This comes last: its database edits leave the parasitics estimate unusable for a later repair in this
 # session (EST-0104 in the ECO trial on run r09's global route). The ECO repairs hold again after its own
-# clock repair. 62 ps at the slow corner, as at the tree (see flow/cts.tcl).
-repair_clock_slew 62
+# clock repair. 62 ps at the slow corner, as at the tree (see flow/cts.tcl). Drivers are only resized
+# here. In run r14 the legalization after this repair stopped with a segmentation fault in
+# grt::GlobalRouter::addDirtyNet, and a clock buffer that this repair builds with odb drives a net
+# that the global router has never routed. The log's last lines were lost with the crash, so that
+# cause is likely but not shown.
+repair_clock_slew 62 4 0
 
 # Legalize and route the changed nets
 global_route -start_incremental
