@@ -155,9 +155,9 @@ The global route had no overflow (19.9% of the M2 to M7 resources used).
 On its parasitics, setup fell from +2.5 ps to -61.8 ps before repair (a
 global route of ``4_cts.odb`` in a session of its own, with the stage's
 layer settings), and the stage's repair started from -66.9 ps with its
-8 ps margin at 1,662 endpoints, most of them the wings' refill slot
-registers (303 endpoints), ``beat_data`` (304) and the bank command
-registers (469). The worst path runs from the wing's arbiter state through
+8 ps margin at 1,662 endpoints. In the separate session, 303 of the failing
+endpoints were the wings' refill slot registers, 304 ``beat_data`` and 469
+the bank command registers. The worst path runs from the wing's arbiter state through
 the refill grant and a buffer tree of three levels with 74 loads at its
 end (about 210 ps) into the hold multiplexer of ``refill_slot_data``, and
 its capture clock arrives 75 ps before the launch clock::
@@ -172,6 +172,54 @@ its capture clock arrives 75 ps before the launch clock::
 Registering the gate enables moved the same-cycle grant from four gate
 enables to about 300 hold-multiplexer selects in each wing, and on this path
 the register behind a split gate is clocked 75 ps before the arbiter
-register that launches the grant. Whether that holds for the gated
-registers as a whole was not measured. The repair
-reached -17.2 ps with its margin after 689 iterations, about 45 minutes in.
+register that launches the grant. Over the whole tree it is not so. On
+``4_cts.odb`` with placement parasitics (late arrival at SS), the 8,400
+registers behind gates arrive at 365.5 ps on average (343.5 to 436.6 ps)
+and the other 1,568 at 339.3 ps, a figure that the 173 ring clock registers
+near 90 ps pull down. On the trial's tree with whole gates, before any
+repair, the two groups stood at 422.8 and 383.0 ps.
+
+The setup repair took about 1,800 iterations and two hours. It left
+-8.7 ps against its 8 ps margin at 131 endpoints (so about -0.7 ps of real
+slack at the worst, ``u_west_wing.g_bank[1].command_address[6]``), and the
+hold repair that followed had reached +4.8 ps at the SRAM write data and
+scan inputs when its log stops.
+
+How the run ended
+-----------------
+
+The global route stage stopped after 8,505 s with a segmentation fault,
+in the legalization that follows the stage's last clock slew repair::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::setOrigin(int, int)
+     6# dpl::Opendp::updateDbInstLocations()
+     7# dpl::Opendp::detailedPlacement(...)
+    make: *** [flow/flow.mk:102: build/flow/5_1_grt.odb] Error 139
+
+The stage wrote no database. That clock slew repair builds a clock buffer
+with odb where no driver is strong enough, and the buffer's net is one that
+the global router has never routed. After r14's tree two gate copies
+needed such buffers (``clock_slew_buffer_1`` and ``_2`` on
+``u_west_wing.u_drain_gate.u_icg_part4``), so the same is likely at the
+global route stage. The log's last lines were lost with the crash, so the
+cause is likely but not shown. The flow now only resizes clock drivers at
+the global route stage, as the ECO does (a later commit, not yet run).
+The tree stage keeps its buffers, since it builds them before any global
+route exists.
+
+The session's time ran out before the stage could be run again, so r14
+reached the tree stage's database (``4_cts.odb``) and no further. Nothing
+after the tree was judged by sign-off: no detailed route, ECO, Vt swap,
+final stage, GDS, hand-off views or sign-off run.
+
+What was not run
+----------------
+
+The congestion picture (``runs/congestion.png``) comes from a global route
+of ``4_cts.odb`` in a session of its own, with the stage's layer settings
+and without its repairs, since the stage wrote no database. The routed
+picture was not made. The project's own checks ran only where this record
+says (the clock report after the tree).

@@ -128,3 +128,13 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - 0
      - 8,825
+   * - r14_closure_rebuild
+     - 31fa341
+     - 10
+     - clock trees; the global route stage stopped with a segmentation fault after its repairs
+     - +2.5 after the tree; about -0.7 at the end of global route repair (-8.7 against its 8 ps margin)
+     - 0 after the tree
+     - -2.4 after the tree (four scan inputs)
+     - 0
+     - not run
+     - 8,599 after the tree
