@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
-second reading of the revised plan added the cases R1 to R4. Sign-off runs
-r12 and r13 after the RTL freeze added F1 to F4, and comparing the reference
-model with the RTL cycle by cycle added M1. The last column names the bench
+second reading of the revised plan added the cases R1 to R4. The runs after
+the RTL freeze (r12 to r14) and their records added F1 to F6, and comparing
+the reference model with the RTL cycle by cycle added M1. The last column names the bench
 run or flow run that covers the finding.
 
 .. list-table::
@@ -123,6 +123,16 @@ run or flow run that covers the finding.
      - medium
      - Before the tree is built, each gate with more than 32 registers gets a copy beside every group of about 32 of them (``split_clock_gates`` in ``flow/clock.tcl``). The tree builder still puts two buffer levels below each copy.
      - Tree trial on one placement (the gates led their registers by 94 ps on average, against 116 ps with whole gates); ``report_gate_arrivals`` in run r14's tree stage (84 to 152 ps, 94 ps on average; 5,019 hold buffers against 5,266 in r12)
+   * - F5
+     - The flow had not run end to end since the Vt swap stage was added. The ECO routed the whole design again (an incremental route in the repair session had crashed in run r09), a clock buffer that its clock repair built had no parasitics (EST-0027), its rebuffering stopped with RSZ-0074 (run r12), and the Vt swap crashed on four threads (run r13).
+     - medium
+     - The ECO resizes clock drivers only and drops only the changed nets' wires, with a whole route from the guides if that route fails. Rebuffering stays off in the ECO and the Vt swap stays on one thread, each with the tool's message in the README. Run r14's global route stage then stopped with a segmentation fault in the global router's incremental update, and that stage now also resizes clock drivers only.
+     - Run r14 from a clean checkout (reached the tree stage's database). Open until one ``make signoff`` runs end to end
+   * - F6
+     - The committed pictures were 480 pixels wide and showed neither the keep-out nor the clock tree.
+     - low
+     - ``make picture``, ``clock_picture``, ``congestion_picture`` and ``route_picture`` draw 2,000 pixels across, with the banks labelled and the keep-out outlined, and the clock tree with root buffers, clock buffers and gates marked.
+     - ``runs/place_full.png`` and ``runs/clock_tree.png`` from run r14, ``runs/congestion.png`` from a global route of r14's tree database. The routed picture waits for a routed database
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium
