@@ -221,7 +221,8 @@ What was not run
 The congestion picture (``runs/congestion.png``, ``flow/congestion_picture.tcl``)
 comes from a global route of ``4_cts.odb`` in a session of its own, with
 the stage's layer settings and without its repairs, since the stage wrote
-no database. It shows no overflow on any layer; the densest routing runs
-north and south of the keep-out and along the west wing's inner column. The routed
+no database. It shows no overflow on any layer. The densest routing lies in
+the strip east of the west wing's inner column and at the centre of the
+south edge, where the tap assembly stands. The routed
 picture was not made. The project's own checks ran only where this record
 says (the clock report after the tree).
