@@ -37,6 +37,10 @@ repair_timing -setup -setup_margin 8 -repair_tns 25 -max_utilization 64 -verbose
 add_sram_hold_margin 10
 repair_hold 5 64
 
+# Keep the repaired design before the clock driver repair, so that a crash in the last steps costs
+# only those steps (run r14 lost its two hours of repair to one)
+write_db $out/5_1_grt_repaired.odb
+
 # Strengthen the clock drivers whose sinks see a slow clock edge
 # This comes last: its database edits leave the parasitics estimate unusable for a later repair in this
 # session (EST-0104 in the ECO trial on run r09's global route). The ECO repairs hold again after its own
