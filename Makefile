@@ -129,8 +129,10 @@ own-checks: $(FLOW_OUT)/6_final.odb
 	exit $$status
 
 # Rebuild the block to GDS, then run sign-off and the project's checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, for a run whose figures are to be kept.
+SIGNOFF_ARGS ?=
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/window_buffer; echo $$? > build/signoff_status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/window_buffer; echo $$? > build/signoff_status
 	$(MAKE) -k own-checks
 	test "$$(cat build/signoff_status)" = 0
 
