@@ -9,6 +9,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/clock.tcl
+source flow/eco_clock.tcl
 set out $::env(FLOW_OUT)
 
 # Read the routed design
@@ -60,6 +61,14 @@ foreach net [$block getNets] {
 # Global routing state for the incremental reroute
 pin_access
 global_route -start_incremental
+
+# Registers more than 40 um from their clock driver move to a buffer of the same gate or root within
+# 25 um, if there is one (flow/eco_clock.tcl). On run r15's global route database 98% of the 10,261 clock
+# sinks lay within 20 um of their driver and all but 18 within 40 um. The moved nets keep their
+# extracted parasitics until the ECO's route: a net that lost a far register keeps that wire's load, which
+# errs on the slow side for the clock repair below, and a net that gained a register 25 um away or less
+# lacks that wire. The ECO's route extracts every net again.
+move_far_clock_sinks 40 25
 
 # Repairs: the clock drivers first, then setup and hold on the changed tree
 # Run r10 repaired the clock drivers last, at a 62 ps limit: clock slew then passed, but hold missed by

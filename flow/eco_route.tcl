@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/report.tcl
+source flow/clock.tcl
 set out $::env(FLOW_OUT)
 
 # Read the repaired design with its guides and no signal wires
@@ -54,6 +55,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_3_eco.spef
 read_spef -corner slow $out/5_3_eco.spef
 read_spef -corner fast $out/5_3_eco.spef
+report_clock_slew_worst
 
 # Report
 set summary [split [string trim [exec cat $out/eco_summary.txt]] "\n"]

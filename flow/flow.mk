@@ -118,14 +118,14 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.inputs
 
 # ECO on the routed database: clock slew, setup and hold on extracted parasitics, then an incremental route
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/5_2_route.odb FORCE
-	$(call record_inputs,$< flow/eco.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/eco.tcl flow/eco_clock.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/5_3_eco_grt.odb: $(FLOW_OUT)/eco.inputs
 	$(call TIMED,eco) $(OPENROAD) -log $(FLOW_OUT)/eco.log flow/eco.tcl > /dev/null
 
 # Detailed route of the repaired design
 $(FLOW_OUT)/eco_route.inputs: $(FLOW_OUT)/5_3_eco_grt.odb FORCE
-	$(call record_inputs,$< $(FLOW_OUT)/eco_summary.txt flow/eco_route.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< $(FLOW_OUT)/eco_summary.txt flow/eco_route.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 # The changed nets first; if that route fails, the whole design from its guides, with the first log kept
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco_route.inputs
