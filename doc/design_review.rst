@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
 second reading of the revised plan added the cases R1 to R4. The runs after
-the RTL freeze (r12 to r14) and their records added F1 to F6, and comparing
+the RTL freeze (r12 to r15) and their records added F1 to F7, and comparing
 the reference model with the RTL cycle by cycle added M1. The last column names the bench
 run or flow run that covers the finding.
 
@@ -127,12 +127,17 @@ run or flow run that covers the finding.
      - The flow had not run end to end since the Vt swap stage was added. The ECO routed the whole design again (an incremental route in the repair session had crashed in run r09), a clock buffer that its clock repair built had no parasitics (EST-0027), its rebuffering stopped with RSZ-0074 (run r12), and the Vt swap crashed on four threads (run r13).
      - medium
      - The ECO resizes clock drivers only and drops only the changed nets' wires, with a whole route from the guides if that route fails. Rebuffering stays off in the ECO and the Vt swap stays on one thread, each with the tool's message in the README. Run r14's global route stage then stopped with a segmentation fault in the global router's incremental update, and that stage now also resizes clock drivers only.
-     - Run r14 from a clean checkout (reached the tree stage's database). Open until one ``make signoff`` runs end to end
+     - Run r14 from a clean checkout (reached the tree stage's database); run r15 passed the global route stage, the detailed route and the ECO's repairs, and its ECO route fell back to the whole route after the incremental one stopped. Open until one ``make signoff`` runs end to end
    * - F6
      - The committed pictures were 480 pixels wide and showed neither the keep-out nor the clock tree.
      - low
      - ``make picture``, ``clock_picture``, ``congestion_picture`` and ``route_picture`` draw 2,000 pixels across, with the banks labelled and the keep-out outlined, and the clock tree with root buffers, clock buffers and gates marked.
      - ``runs/place_full.png`` and ``runs/clock_tree.png`` from run r14, ``runs/congestion.png`` from a global route of r14's tree database. The routed picture waits for a routed database
+   * - F7
+     - A clock buffer that the tree stage's slew repair put at the centre of one driver's slow sinks drove 14 registers beside it and one 125 um away (run r15: 145.7 ps of sink slew at the slow corner on the global route estimate, with no stronger driver to help). The gate copy above it holds registers of two clusters of the drain path, since ``split_clock_gates`` cuts a gate's registers into groups of equal size.
+     - medium
+     - The ECO moves a register more than 40 um from its clock driver to the nearest buffer below the same gate or root within 25 um (``flow/eco_clock.tcl``). The cause in the tree stage, groups of equal size, is unchanged.
+     - Run r15's ECO (9 registers moved; a trial on its global route database read 60.3 ps worst afterwards). Not yet measured by sign-off: r15 has not reached it
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium

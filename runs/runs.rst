@@ -138,3 +138,13 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - not run
      - 8,599 after the tree
+   * - r15_flow_end_to_end
+     - 298bc1b (to the route), 34e106c (ECO onward), on r14's tree database (same SHA-256 as a clean rebuild)
+     - 10
+     - global route, detailed route and ECO; the ECO's incremental route stopped, the whole-design fallback was still running at the session's end
+     - -4.0 at global route; -2.0 routed (extracted)
+     - 0 at global route
+     - +4.2 at global route; -3.3 routed (extracted)
+     - 0 (detailed route)
+     - not run
+     - 8,670 routed
