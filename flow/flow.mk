@@ -50,6 +50,10 @@ route_picture: $(FLOW_OUT)/route.png
 clock_picture: $(FLOW_OUT)/clock_tree.png
 congestion_picture: $(FLOW_OUT)/congestion.png
 
+# Each stage writes its whole output to its log: the logger flushes every line to standard output,
+# so a stage that crashes keeps its last lines (a -log file is block-buffered and lost them).
+# A stage that fails prints its log's last lines.
+
 # A stage reruns when the hash of its inputs and settings changes, never for a newer date alone.
 # Each .inputs file is rewritten only when its content differs.
 define record_inputs
@@ -71,14 +75,14 @@ $(FLOW_OUT)/floorplan.inputs: $(FLOW_OUT)/1_synth.v FORCE
 	$(call record_inputs,$< flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,$(FLOW_UTILIZATION))
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.inputs
-	$(call TIMED,floorplan) $(OPENROAD) -log $(FLOW_OUT)/floorplan.log flow/floorplan.tcl > /dev/null
+	$(call TIMED,floorplan) $(OPENROAD) flow/floorplan.tcl > $(FLOW_OUT)/floorplan.log 2>&1 || { tail -20 $(FLOW_OUT)/floorplan.log; exit 1; }
 
 # Global placement and scan chains
 $(FLOW_OUT)/global_place.inputs: $(FLOW_OUT)/2_floorplan.odb FORCE
 	$(call record_inputs,$< flow/global_place.tcl flow/scan.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,$(FLOW_PLACE_DENSITY))
 
 $(FLOW_OUT)/3_1_place_gp.odb: $(FLOW_OUT)/global_place.inputs
-	$(call TIMED,global_place) $(OPENROAD) -log $(FLOW_OUT)/global_place.log flow/global_place.tcl > /dev/null
+	$(call TIMED,global_place) $(OPENROAD) flow/global_place.tcl > $(FLOW_OUT)/global_place.log 2>&1 || { tail -20 $(FLOW_OUT)/global_place.log; exit 1; }
 	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
 	FLOW_PICTURE_DB=$@ FLOW_PICTURE=$(FLOW_OUT)/global_place.png FLOW_CONGESTION_PICTURE=$(FLOW_OUT)/global_place_rudy.png \
 	  $(PICTURE) > $(FLOW_OUT)/global_place_picture.log 2>&1
@@ -88,7 +92,7 @@ $(FLOW_OUT)/place.inputs: $(FLOW_OUT)/3_1_place_gp.odb FORCE
 	$(call record_inputs,$< flow/place.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.inputs
-	$(call TIMED,place) $(OPENROAD) -log $(FLOW_OUT)/place.log flow/place.tcl > /dev/null
+	$(call TIMED,place) $(OPENROAD) flow/place.tcl > $(FLOW_OUT)/place.log 2>&1 || { tail -20 $(FLOW_OUT)/place.log; exit 1; }
 
 $(FLOW_OUT)/place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl flow/picture_marks.tcl
 	@mkdir -p $(FLOW_OUT)/xdg && chmod 700 $(FLOW_OUT)/xdg
@@ -100,28 +104,28 @@ $(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/3_place.odb FORCE
 	$(call record_inputs,$< flow/cts.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.inputs
-	$(call TIMED,cts) $(OPENROAD) -log $(FLOW_OUT)/cts.log flow/cts.tcl > /dev/null
+	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 || { tail -20 $(FLOW_OUT)/cts.log; exit 1; }
 
 # Global route and repair on its parasitics
 $(FLOW_OUT)/global_route.inputs: $(FLOW_OUT)/4_cts.odb FORCE
 	$(call record_inputs,$< flow/global_route.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.inputs
-	$(call TIMED,global_route) $(OPENROAD) -log $(FLOW_OUT)/global_route.log flow/global_route.tcl > /dev/null
+	$(call TIMED,global_route) $(OPENROAD) flow/global_route.tcl > $(FLOW_OUT)/global_route.log 2>&1 || { tail -20 $(FLOW_OUT)/global_route.log; exit 1; }
 
 # Detailed route on 12 threads
 $(FLOW_OUT)/route.inputs: $(FLOW_OUT)/5_1_grt.odb FORCE
 	$(call record_inputs,$< flow/route.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.inputs
-	$(call TIMED,route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/route.log flow/route.tcl > /dev/null
+	$(call TIMED,route) $(OPENROAD_ROUTE) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || { tail -20 $(FLOW_OUT)/route.log; exit 1; }
 
 # ECO on the routed database: clock slew, setup and hold on extracted parasitics, then an incremental route
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/5_2_route.odb FORCE
 	$(call record_inputs,$< flow/eco.tcl flow/eco_clock.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/5_3_eco_grt.odb: $(FLOW_OUT)/eco.inputs
-	$(call TIMED,eco) $(OPENROAD) -log $(FLOW_OUT)/eco.log flow/eco.tcl > /dev/null
+	$(call TIMED,eco) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || { tail -20 $(FLOW_OUT)/eco.log; exit 1; }
 
 # Detailed route of the repaired design
 $(FLOW_OUT)/eco_route.inputs: $(FLOW_OUT)/5_3_eco_grt.odb FORCE
@@ -129,10 +133,11 @@ $(FLOW_OUT)/eco_route.inputs: $(FLOW_OUT)/5_3_eco_grt.odb FORCE
 
 # The changed nets first; if that route fails, the whole design from its guides, with the first log kept
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco_route.inputs
-	$(call TIMED,eco_route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/eco_route.log flow/eco_route.tcl > /dev/null || \
-	  { mv $(FLOW_OUT)/eco_route.log $(FLOW_OUT)/eco_route_incremental.log; \
+	$(call TIMED,eco_route) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(FLOW_OUT)/eco_route.log 2>&1 || \
+	  { tail -5 $(FLOW_OUT)/eco_route.log; mv $(FLOW_OUT)/eco_route.log $(FLOW_OUT)/eco_route_incremental.log; \
 	    echo "eco route: the incremental route failed (eco_route_incremental.log), routing the whole design"; \
-	    FLOW_ECO_WHOLE=1 $(call TIMED,eco_route) $(OPENROAD_ROUTE) -log $(FLOW_OUT)/eco_route.log flow/eco_route.tcl > /dev/null; }
+	    FLOW_ECO_WHOLE=1 $(call TIMED,eco_route) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(FLOW_OUT)/eco_route.log 2>&1 || \
+	      { tail -20 $(FLOW_OUT)/eco_route.log; exit 1; }; }
 
 # Setup touch-up by Vt swaps on the routed design, with no cell moved and no wire changed
 $(FLOW_OUT)/vt_swap.inputs: $(FLOW_OUT)/5_3_eco.odb FORCE
@@ -140,18 +145,18 @@ $(FLOW_OUT)/vt_swap.inputs: $(FLOW_OUT)/5_3_eco.odb FORCE
 
 # One thread: with four, walking the worst path's pins crashed in sta::Path::vertex now and then
 $(FLOW_OUT)/5_4_vt.odb: $(FLOW_OUT)/vt_swap.inputs
-	$(call TIMED,vt_swap) openroad -no_init -no_splash -exit -threads 1 -log $(FLOW_OUT)/vt_swap.log flow/vt_swap.tcl > /dev/null
+	$(call TIMED,vt_swap) openroad -no_init -no_splash -exit -threads 1 flow/vt_swap.tcl > $(FLOW_OUT)/vt_swap.log 2>&1 || { tail -20 $(FLOW_OUT)/vt_swap.log; exit 1; }
 
 # Fill, final database, DEF, netlist and parasitics
 $(FLOW_OUT)/final.inputs: $(FLOW_OUT)/5_4_vt.odb FORCE
 	$(call record_inputs,$< flow/final.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.inputs
-	$(call TIMED,final) $(OPENROAD) -log $(FLOW_OUT)/final.log flow/final.tcl > /dev/null
+	$(call TIMED,final) $(OPENROAD) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1 || { tail -20 $(FLOW_OUT)/final.log; exit 1; }
 
 # GDS from the final DEF and the kit's cell layouts
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/6_final.odb flow/gds.py
-	$(call TIMED,gds) $(KLAYOUT) -zz -r flow/gds.py > $(FLOW_OUT)/gds.log 2>&1
+	$(call TIMED,gds) $(KLAYOUT) -zz -r flow/gds.py > $(FLOW_OUT)/gds.log 2>&1 || { tail -20 $(FLOW_OUT)/gds.log; exit 1; }
 	@tail -1 $(FLOW_OUT)/gds.log
 
 $(FLOW_OUT)/route.png: $(FLOW_OUT)/6_final.odb flow/picture.tcl flow/picture_marks.tcl
@@ -176,12 +181,12 @@ clock_report: $(FLOW_OUT)/4_cts.odb
 	@rm -f $(FLOW_OUT)/clock_report_cts.txt $(FLOW_OUT)/clock_report_final.txt
 	@status=0; \
 	FLOW_CLOCK_DB=$(FLOW_OUT)/4_cts.odb FLOW_CLOCK_REPORT=$(FLOW_OUT)/clock_report_cts.txt \
-	  $(OPENROAD) -log $(FLOW_OUT)/clock_report_cts.log scripts/clock_report.tcl > /dev/null || status=1; \
+	  $(OPENROAD) scripts/clock_report.tcl > $(FLOW_OUT)/clock_report_cts.log 2>&1 || status=1; \
 	cat $(FLOW_OUT)/clock_report_cts.txt; \
 	if [ -f $(FLOW_OUT)/6_final.spef ]; then \
 	  status=0; \
 	  FLOW_CLOCK_DB=$(FLOW_OUT)/6_final.odb FLOW_CLOCK_SPEF=$(FLOW_OUT)/6_final.spef FLOW_CLOCK_REPORT=$(FLOW_OUT)/clock_report_final.txt \
-	    $(OPENROAD) -log $(FLOW_OUT)/clock_report_final.log scripts/clock_report.tcl > /dev/null || status=1; \
+	    $(OPENROAD) scripts/clock_report.tcl > $(FLOW_OUT)/clock_report_final.log 2>&1 || status=1; \
 	  cat $(FLOW_OUT)/clock_report_final.txt; \
 	fi; \
 	exit $$status
@@ -192,7 +197,7 @@ power_sources: $(FLOW_OUT)/6_final.odb
 
 # Static IR drop estimate with default activity
 ir: $(FLOW_OUT)/3_place.odb
-	$(OPENROAD) -log $(FLOW_OUT)/ir.log flow/ir.tcl > /dev/null
+	$(OPENROAD) flow/ir.tcl > $(FLOW_OUT)/ir.log 2>&1
 	@grep -E '^(Net|Percentage drop)' $(FLOW_OUT)/ir.log
 
 # Floorplan and scan targets on the placed design
