@@ -131,13 +131,22 @@ $(FLOW_OUT)/5_3_eco_grt.odb: $(FLOW_OUT)/eco.inputs
 $(FLOW_OUT)/eco_route.inputs: $(FLOW_OUT)/5_3_eco_grt.odb FORCE
 	$(call record_inputs,$< $(FLOW_OUT)/eco_summary.txt flow/eco_route.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
-# The changed nets first; if that route fails, the whole design from its guides, with the first log kept
+# The whole design from its guides, every signal wire dropped (FLOW_ECO_WHOLE = 1, the default). Run r15's
+# route of the changed nets alone began its first pass over the whole design all the same (13.4 GB at 10%
+# on 3 threads, as the whole route) and stopped after 33 minutes at 12 threads without a readable cause, so
+# it saved no time. FLOW_ECO_WHOLE = 0 tries the changed nets first and falls back to the whole route.
+FLOW_ECO_WHOLE ?= 1
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco_route.inputs
-	$(call TIMED,eco_route) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(FLOW_OUT)/eco_route.log 2>&1 || \
+ifeq ($(FLOW_ECO_WHOLE),1)
+	FLOW_ECO_WHOLE=1 $(call TIMED,eco_route) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(FLOW_OUT)/eco_route.log 2>&1 || \
+	  { tail -20 $(FLOW_OUT)/eco_route.log; exit 1; }
+else
+	FLOW_ECO_WHOLE=0 $(call TIMED,eco_route) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(FLOW_OUT)/eco_route.log 2>&1 || \
 	  { tail -5 $(FLOW_OUT)/eco_route.log; mv $(FLOW_OUT)/eco_route.log $(FLOW_OUT)/eco_route_incremental.log; \
 	    echo "eco route: the incremental route failed (eco_route_incremental.log), routing the whole design"; \
 	    FLOW_ECO_WHOLE=1 $(call TIMED,eco_route) $(OPENROAD_ROUTE) flow/eco_route.tcl > $(FLOW_OUT)/eco_route.log 2>&1 || \
 	      { tail -20 $(FLOW_OUT)/eco_route.log; exit 1; }; }
+endif
 
 # Setup touch-up by Vt swaps on the routed design, with no cell moved and no wire changed
 $(FLOW_OUT)/vt_swap.inputs: $(FLOW_OUT)/5_3_eco.odb FORCE
