@@ -85,7 +85,11 @@ set_dont_use $dont_use_cells
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 68 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 add_sram_hold_margin 10
-repair_hold 4 68
+# 8 ps of hold margin: the whole route after this stage moves hold slack by a few picoseconds. In run r15
+# the ECO left hold at +4.0 ps against a 4 ps margin (34 endpoints repaired, 20 buffers), and after the
+# whole route one scan path read -1.0 ps at the fast corner. On r15's final database 280 endpoints lay
+# under 8 ps and 95 under 6.
+repair_hold 8 68
 report_clock_slew_worst
 
 # Free the new and resized cells, legalize them around the rest, and lock nothing afterwards
