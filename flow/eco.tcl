@@ -78,6 +78,17 @@ move_far_clock_sinks 40 25
 # 62 ps at the slow corner: run r09's sign-off read 68.5 ps at the typical corner on sinks that its ECO
 # had left at 75.5 ps at the slow corner, and the limit is 60 ps at the typical corner.
 repair_clock_slew 62 4 0
+
+# Signal slew and capacitance on the extracted parasitics, to 10% inside the limits. Run r15's sign-off
+# read 24 pins over the 320 ps slew limit at the slow corner (worst 366.8 ps at
+# u_west_wing.u_slot_gate.u_icg_part5/SE), on a scan enable net of 48 pins whose BUFx5 lay 44 to 70 um
+# from its far clock gates; the global route stage had repaired that net on the global route estimate
+# only. A buffer added here drives a net without extracted parasitics until the ECO's route (EST-0027),
+# so the repair sees that net on the placement estimate.
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+repair_design -slew_margin 10 -cap_margin 10 -max_utilization 68
+puts "eco: slew misses $slew_before to [sta::max_slew_violation_count], capacitance misses $cap_before to [sta::max_capacitance_violation_count]"
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 # Repair setup by sizing and Vt swaps alone. In run r12 rebuffering stopped the stage with RSZ-0074
