@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
 second reading of the revised plan added the cases R1 to R4. The runs after
-the RTL freeze (r12 to r15) and their records added F1 to F7, and comparing
+the RTL freeze (r12 to r16) and their records added F1 to F9, and comparing
 the reference model with the RTL cycle by cycle added M1. The last column names the bench
 run or flow run that covers the finding.
 
@@ -126,8 +126,8 @@ run or flow run that covers the finding.
    * - F5
      - The flow had not run end to end since the Vt swap stage was added. The ECO routed the whole design again (an incremental route in the repair session had crashed in run r09), a clock buffer that its clock repair built had no parasitics (EST-0027), its rebuffering stopped with RSZ-0074 (run r12), and the Vt swap crashed on four threads (run r13).
      - medium
-     - The ECO resizes clock drivers only and drops only the changed nets' wires, with a whole route from the guides if that route fails. Rebuffering stays off in the ECO and the Vt swap stays on one thread, each with the tool's message in the README. Run r14's global route stage then stopped with a segmentation fault in the global router's incremental update, and that stage now also resizes clock drivers only.
-     - Run r14 from a clean checkout (reached the tree stage's database); run r15 passed the global route stage, the detailed route and the ECO's repairs, and its ECO route fell back to the whole route after the incremental one stopped. Open until one ``make signoff`` runs end to end
+     - The ECO resizes clock drivers only. Rebuffering stays off in the ECO and the Vt swap stays on one thread, each with the tool's message in the README. Run r14's global route stage stopped with a segmentation fault in the global router's incremental update, and that stage now also resizes clock drivers only. Run r15's route of the changed nets stopped after 33 minutes with its cause lost in a block-buffered log, and a second try ran track assignment over the whole design; so the ECO route stage routes the whole design from the guides by default, and every stage's log goes through standard output, which is flushed line by line.
+     - Run r15: global route, detailed route, ECO, whole ECO route, Vt swap, final, GDS, hand-off views and sign-off ran, the last five from ``make signoff`` (``SIGNOFF FAIL`` on hold and slew, F8 and F9). Open until one ``make signoff`` passes
    * - F6
      - The committed pictures were 480 pixels wide and showed neither the keep-out nor the clock tree.
      - low
@@ -137,7 +137,17 @@ run or flow run that covers the finding.
      - A clock buffer that the tree stage's slew repair put at the centre of one driver's slow sinks drove 14 registers beside it and one 125 um away (run r15: 145.7 ps of sink slew at the slow corner on the global route estimate, with no stronger driver to help). The gate copy above it holds registers of two clusters of the drain path, since ``split_clock_gates`` cuts a gate's registers into groups of equal size.
      - medium
      - The ECO moves a register more than 40 um from its clock driver to the nearest buffer below the same gate or root within 25 um (``flow/eco_clock.tcl``). The cause in the tree stage, groups of equal size, is unchanged.
-     - Run r15's ECO (9 registers moved; a trial on its global route database read 60.3 ps worst afterwards). Not yet measured by sign-off: r15 has not reached it
+     - Run r15's ECO (9 registers moved); after the whole ECO route the worst clock sink slew read 59.7 ps at SS in the flow, and sign-off read 46.7 ps at TT (limit 60)
+   * - F8
+     - Signal slew broke the limit after routing on one scan enable net of 48 pins (run r15 sign-off: 24 pins over 320 ps at SS, worst 366.8 ps at a clock gate's test enable), since the flow repaired slew only on placement and global route estimates.
+     - medium
+     - The ECO runs ``repair_design`` on the extracted parasitics, to 10% inside the slew and capacitance limits (commit d1353da).
+     - Run r16's ECO: 17 slew misses at its start to 0 (25 buffers, 1 cell resized). Open until its sign-off
+   * - F9
+     - The whole route after the ECO moves slack by a few picoseconds, so a 4 ps hold margin left a scan path at -1.05 ps at FF in sign-off (run r15), and setup on the east wing's grant path lost 18.5 ps.
+     - medium
+     - The ECO repairs hold to an 8 ps margin (commit b908604); the Vt swap after the route takes setup back, as in r15 (21 cells, -13.5 to +5.0 ps).
+     - Run r16's ECO (402 hold buffers). Open until its sign-off
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium

@@ -139,12 +139,12 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - not run
      - 8,599 after the tree
    * - r15_flow_end_to_end
-     - 298bc1b (to the route), 34e106c (ECO onward), on r14's tree database (same SHA-256 as a clean rebuild)
+     - 298bc1b (to the route), 34e106c (ECO onward; the ECO route by hand, the Vt swap onward by ``make signoff`` at 73b2e5c, same stage inputs), on r14's tree database (same SHA-256 as a clean rebuild)
      - 10
-     - global route, detailed route and ECO; the ECO's incremental route stopped, the whole-design fallback was still running at the session's end
-     - -4.0 at global route; -2.0 routed (extracted)
-     - 0 at global route
-     - +4.2 at global route; -3.3 routed (extracted)
+     - sign-off: ``SIGNOFF FAIL``, 24 checks pass; hold -1.05 ps at FF on one scan path, 24 slew pins over at SS (one scan enable net), and the rows of the port skew and RTL comparison items, which now pass, had to go
+     - +5.0 final, after the Vt swap (sign-off: +5.0 func SS); -13.5 after the ECO's whole route
+     - 0 final
+     - -1.0 final (sign-off: -1.05 at FF, +6.6 at TT, +17.8 at SS)
      - 0 (detailed route)
-     - not run
-     - 8,670 routed
+     - 0 beyond a stock block's markers (61,432 in 14 rules)
+     - 8,673 final
