@@ -288,7 +288,7 @@ registers behind the clock gates, and the ports that they drive, untimed, and
 shift mode.
 
 The chain description in the views gives each chain's length and order. In
-run r13, chains 0 to 14 held 680 or 681 flops and chain 15 held 173, and
+run r15, chains 0 to 14 held 653 flops each and chain 15 held 173, and
 ``make scan-sim`` shifted a pattern through every chain of the final
 netlist. Outside shift mode ``scan_out`` is undefined.
 

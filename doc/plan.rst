@@ -415,9 +415,13 @@ the width to 0.432 um, where the row, site and M4 track grids meet, so the
 core is 233.28 x 194.40 um inside a 2.16 um margin (die 237.60 x 198.72 um),
 at 46.2% utilization with the taps. The outline is fixed at RTL freeze.
 With the register-keeping synthesis the same core holds 7,149 um2 of cells
-with scan flops and 14,045 um2 of SRAMs, 47.1% with the taps. Sized afresh,
-the core would be 235.87 x 196.56 um. ``flow/floorplan.tcl`` prints that
-figure and uses the frozen core.
+with scan flops and 14,045 um2 of SRAMs, 47.1% with the taps, and sized
+afresh the core would have been 235.87 x 196.56 um. With the RTL changes
+after the freeze it holds 6,923 um2 of cells with scan flops, 46.6% with
+the taps, and sized afresh it would be the frozen core again (runs r14 and
+r15). ``flow/floorplan.tcl`` prints that figure and uses the frozen core.
+Routed and repaired, run r15's final database fills 50.5% of the core
+(58,253 cells, 8,673 um2).
 
 .. list-table::
    :header-rows: 1
@@ -610,6 +614,9 @@ includes the ten SRAMs.
 
 The second change adds three flops (one ``head_gate_open`` and one
 ``tap_gate_open`` in each wing) and about 800 cells, which are the hold
-multiplexers in front of the head and request registers. No layout run has
-been made from these changes yet, so the slew, the gate enable slack and the
-hold buffer count above are still the figures of runs r12 and r13.
+multiplexers in front of the head and request registers. Runs r14 and r15
+laid out these changes: the tree stage added 5,019 hold buffers (5,266 in
+r12), and r15's sign-off found no ``beat_data`` pin over the slew limit,
+passed the RTL comparison and read 25.8 ps of port skew at SS. The
+setup limit moved from the gate enables to the wings' grant path (the
+README's open work).
