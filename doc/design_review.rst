@@ -142,12 +142,12 @@ run or flow run that covers the finding.
      - Signal slew broke the limit after routing on one scan enable net of 48 pins (run r15 sign-off: 24 pins over 320 ps at SS, worst 366.8 ps at a clock gate's test enable), since the flow repaired slew only on placement and global route estimates.
      - medium
      - The ECO runs ``repair_design`` on the extracted parasitics, to 10% inside the slew and capacitance limits (commit d1353da).
-     - Run r16's ECO: 17 slew misses at its start to 0 (25 buffers, 1 cell resized). Open until its sign-off
+     - Run r16's ECO: 17 slew misses at its start to 0 (25 buffers, 1 cell resized); r16's sign-off finds no pin over the slew limit
    * - F9
      - The whole route after the ECO moves slack by a few picoseconds, so a 4 ps hold margin left a scan path at -1.05 ps at FF in sign-off (run r15), and setup on the east wing's grant path lost 18.5 ps.
      - medium
      - The ECO repairs hold to an 8 ps margin (commit b908604); the Vt swap after the route takes setup back, as in r15 (21 cells, -13.5 to +5.0 ps).
-     - Run r16's ECO (402 hold buffers). Open until its sign-off
+     - Run r16's ECO (402 hold buffers); r16's sign-off reads hold +0.2 ps at FF on the same scan path, every other path above 7 ps, and setup +2.2 ps after the Vt swap of 66 cells. The one path's thin slack is not explained yet
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium

@@ -148,3 +148,13 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0 (detailed route)
      - 0 beyond a stock block's markers (61,432 in 14 rules)
      - 8,673 final
+   * - r16_eco_margins
+     - d1353da (ECO onward), on r15's routed database (same stage inputs)
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass (run at 6508c29 with the pending list empty); the own checks pass
+     - +2.2 final, after the Vt swap of 66 cells (sign-off: +2.2 func SS); -27.4 after the ECO's whole route
+     - 0 final
+     - +0.2 final (sign-off: +0.2 at FF, +7.4 at TT, +19.0 at SS)
+     - 0 (detailed route)
+     - 0 beyond a stock block's markers (61,543 in 14 rules)
+     - 8,715 final
