@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
 second reading of the revised plan added the cases R1 to R4. The runs after
-the RTL freeze (r12 to r16) and their records added F1 to F9, and comparing
+the RTL freeze (r12 to r17) and their records added F1 to F9, and comparing
 the reference model with the RTL cycle by cycle added M1. The last column names the bench
 run or flow run that covers the finding.
 
@@ -127,7 +127,7 @@ run or flow run that covers the finding.
      - The flow had not run end to end since the Vt swap stage was added. The ECO routed the whole design again (an incremental route in the repair session had crashed in run r09), a clock buffer that its clock repair built had no parasitics (EST-0027), its rebuffering stopped with RSZ-0074 (run r12), and the Vt swap crashed on four threads (run r13).
      - medium
      - The ECO resizes clock drivers only. Rebuffering stays off in the ECO and the Vt swap stays on one thread, each with the tool's message in the README. Run r14's global route stage stopped with a segmentation fault in the global router's incremental update, and that stage now also resizes clock drivers only. Run r15's route of the changed nets stopped after 33 minutes with its cause lost in a block-buffered log, and a second try ran track assignment over the whole design; so the ECO route stage routes the whole design from the guides by default, and every stage's log goes through standard output, which is flushed line by line.
-     - Run r15: global route, detailed route, ECO, whole ECO route, Vt swap, final, GDS, hand-off views and sign-off ran, the last five from ``make signoff`` (``SIGNOFF FAIL`` on hold and slew, F8 and F9). Open until one ``make signoff`` passes
+     - Run r15: global route, detailed route, ECO, whole ECO route, Vt swap, final, GDS, hand-off views and sign-off ran, the last five from ``make signoff`` (``SIGNOFF FAIL`` on hold and slew, F8 and F9). Run r17: one ``make signoff`` from a fresh clone of a0d565f with an empty ``build/`` ran every stage, the hand-off views, sign-off (``SIGNOFF PASS``, 28 checks) and the own checks (all pass)
    * - F6
      - The committed pictures were 480 pixels wide and showed neither the keep-out nor the clock tree.
      - low
@@ -142,12 +142,12 @@ run or flow run that covers the finding.
      - Signal slew broke the limit after routing on one scan enable net of 48 pins (run r15 sign-off: 24 pins over 320 ps at SS, worst 366.8 ps at a clock gate's test enable), since the flow repaired slew only on placement and global route estimates.
      - medium
      - The ECO runs ``repair_design`` on the extracted parasitics, to 10% inside the slew and capacitance limits (commit d1353da).
-     - Run r16's ECO: 17 slew misses at its start to 0 (25 buffers, 1 cell resized); r16's sign-off finds no pin over the slew limit
+     - Run r16's ECO: 17 slew misses at its start to 0 (25 buffers, 1 cell resized); r16's and r17's sign-off find no pin over the slew limit
    * - F9
      - The whole route after the ECO moves slack by a few picoseconds, so a 4 ps hold margin left a scan path at -1.05 ps at FF in sign-off (run r15), and setup on the east wing's grant path lost 18.5 ps.
      - medium
      - The ECO repairs hold to an 8 ps margin (commit b908604); the Vt swap after the route takes setup back, as in r15 (21 cells, -13.5 to +5.0 ps).
-     - Run r16's ECO (402 hold buffers); r16's sign-off reads hold +0.2 ps at FF on the same scan path, every other path above 7 ps, and setup +2.2 ps after the Vt swap of 66 cells. The one path's thin slack is not explained yet
+     - Run r16's ECO (402 hold buffers); r16's sign-off reads hold +0.2 ps at FF on the same scan path, every other path above 7 ps, and setup +2.2 ps after the Vt swap of 66 cells. Run r17 repeats these figures. The one path's thin slack is not explained yet
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium

@@ -206,8 +206,8 @@ two-flop synchronizer or a four-phase handshake, and each has a bound of one
 core period with no hold check. Each clock enters at its west pin and has its
 own tree inside the block. The mean clock arrival at the block's registers, at
 each corner, is written at the head of each hand-off SDC. Balance the chip's
-registers that talk to the block to that figure. On run r16's final
-database it is 311.0 ps at the slow corner and 190.2 ps at the fast one for
+registers that talk to the block to that figure. On the final database
+of runs r16 and r17 (release 1.0) it is 311.0 ps at the slow corner and 190.2 ps at the fast one for
 ``clk`` in functional mode (325.3 and 200.7 ps in shift mode), and 80.0 and
 49.8 ps for ``ring_clk``.
 
@@ -291,7 +291,7 @@ registers behind the clock gates, and the ports that they drive, untimed, and
 shift mode.
 
 The chain description in the views gives each chain's length and order. In
-runs r15 and r16, chains 0 to 14 held 653 flops each and chain 15 held 173, and
+runs r15 to r17, chains 0 to 14 held 653 flops each and chain 15 held 173, and
 ``make scan-sim`` shifted a pattern through every chain of the final
 netlist. Outside shift mode ``scan_out`` is undefined.
 

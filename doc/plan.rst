@@ -420,8 +420,8 @@ afresh the core would have been 235.87 x 196.56 um. With the RTL changes
 after the freeze it holds 6,923 um2 of cells with scan flops, 46.6% with
 the taps, and sized afresh it would be the frozen core again (runs r14 and
 r15). ``flow/floorplan.tcl`` prints that figure and uses the frozen core.
-Routed and repaired, run r15's final database fills 50.5% of the core
-(58,253 cells, 8,673 um2).
+Routed and repaired, the final database of run r17 (release 1.0) fills
+50.6% of the core (58,649 cells, 8,715 um2).
 
 .. list-table::
    :header-rows: 1
