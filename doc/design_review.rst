@@ -147,7 +147,7 @@ run or flow run that covers the finding.
      - The whole route after the ECO moves slack by a few picoseconds, so a 4 ps hold margin left a scan path at -1.05 ps at FF in sign-off (run r15), and setup on the east wing's grant path lost 18.5 ps.
      - medium
      - The ECO repairs hold to an 8 ps margin (commit b908604); the Vt swap after the route takes setup back, as in r15 (21 cells, -13.5 to +5.0 ps).
-     - Run r16's ECO (402 hold buffers); r16's sign-off reads hold +0.2 ps at FF on the same scan path, every other path above 7 ps, and setup +2.2 ps after the Vt swap of 66 cells. Run r17 repeats these figures. The one path's thin slack is not explained yet
+     - Run r16's ECO (402 hold buffers); r16's sign-off reads hold +0.2 ps at FF on the same scan path, every other path above 7 ps, and setup +2.2 ps after the Vt swap of 66 cells. Run r17 repeats these figures. A probe on r17's databases traced the one thin path to the ECO's timing of the clock nets that ``move_far_clock_sinks`` changed on their extraction from before the move: the ECO saw +11.4 ps (launch clock 5.7 ps late on the stale far wire), the final database +0.2 ps. Not yet fixed (README, open work)
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium

@@ -178,6 +178,54 @@ unknown), the four-state runs, the netlist bench on the views' netlist
 handoff-check`` (PASS). ``make`` ended with status 0 at 03:15, 4 h 36 min
 after it started.
 
+The thin hold path
+------------------
+
+A probe after the run read hold on the scan path
+``u_drain_path.g_narrow[3].u_west_narrow.sign`` to ``exponent[6]/SI`` at the
+fast corner, with OpenSTA's full clock paths. It ran a copy of
+``flow/eco.tcl`` up to its hold repair on r17's routed database, with reports
+added before and after ``move_far_clock_sinks`` and after the repairs, and
+wrote into a scratch folder (the copy is not committed); and it read the
+final database with its SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Launch clock at CLK (ps)
+     - Data at SI (ps)
+     - Capture clock at CLK (ps)
+     - Hold slack (ps)
+   * - ECO, before the move (routed extraction)
+     - 179.3 (pin slew 51.1 ps)
+     - 216.5
+     - 209.8, same net as the launch
+     - +16.5
+   * - ECO, after the move
+     - 179.3
+     - 216.5
+     - 211.6, now on ``clock_slew_buffer_2``, no wire to the pin
+     - +15.0
+   * - ECO, after its repairs
+     - 176.3 (pin slew 41.7 ps)
+     - 212.9
+     - 211.6
+     - +11.4, above the 8 ps margin, so not repaired
+   * - Final database
+     - 170.6 (pin slew 22.3 ps)
+     - 204.8
+     - 213.6
+     - +0.2
+
+The capture register was the far sink that the ECO moved. Until the ECO's
+route, the launch net ``clkbuf_1_0__f_u_west_wing.u_drain_gate.u_icg_part4_gclk``
+kept the moved register's wire (34.0 fF, against 23.8 fF after the route),
+so the ECO saw the launch clock late, and the new capture net had no wire to
+its new pin. Both errors lifted this path's hold slack in the ECO's view.
+The fix is for a later run: time the moved clock nets on fresh parasitics
+before the repairs, or move far sinks before the detailed route.
+
 Release run
 -----------
 
