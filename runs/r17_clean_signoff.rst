@@ -176,7 +176,10 @@ the final netlist (every chain's ``scan_out`` and flops matched, none
 unknown), the four-state runs, the netlist bench on the views' netlist
 (128 tile cycles, tap latency 5, write-back readability 4) and ``make
 handoff-check`` (PASS). ``make`` ended with status 0 at 03:15, 4 h 36 min
-after it started.
+after it started. Afterwards ``make handoff-check-selftest`` on r17's views,
+from a second clone of a0d565f, damaged the abstract, layout, fast timing
+view, functional constraints and chain description in turn, and each
+read-back failed on its damaged view (PASS, 127 s).
 
 The thin hold path
 ------------------
