@@ -1,9 +1,16 @@
 # Window buffer build
 
-SIGNOFF_CONFIG := signoff/window_buffer.toml
 PYTHON ?= python3
 
+# Speed grade: 1060 (943 ps, the default) or 1150 (870 ps)
+GRADE ?= 1060
+ifeq ($(wildcard flow/grade_$(GRADE).mk),)
+$(error no speed grade $(GRADE): flow/grades.tcl lists the grades)
+endif
+include flow/grade_$(GRADE).mk
+
 .PHONY: model bench bench-model-selftest function ci check-flow check-flow-selftest early handoff signoff own-checks
+.PHONY: grade-files check-grade-files check-grade-files-selftest
 
 # Run the reference model checks, the stride table and the bench's model figures
 model:
@@ -36,7 +43,7 @@ function:
 
 # Hold the placed database to the flow's rules
 check-flow: $(FLOW_OUT)/3_place.odb
-	CHECK_DB=$(FLOW_OUT)/3_place.odb CHECK_SDC=constraints/window_buffer_flow.sdc \
+	CHECK_DB=$(FLOW_OUT)/3_place.odb CHECK_SDC=$(FLOW_SDC) \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/check_flow.tcl
 
 # Show the flow checks failing on a damaged copy and on an unmatched constraint
@@ -44,7 +51,7 @@ check-flow-selftest: $(FLOW_OUT)/3_place.odb
 	mkdir -p build/selftest
 	CHECK_SOURCE_DB=$(FLOW_OUT)/3_place.odb CHECK_DB=build/selftest/damaged.odb \
 	  openroad -no_init -no_splash -exit tests/cases/break_placed_db.tcl > build/selftest/damage.log 2>&1
-	cp constraints/window_buffer_flow.sdc build/selftest/unmatched.sdc
+	cp $(FLOW_SDC) build/selftest/unmatched.sdc
 	echo 'set_false_path -from [get_ports no_such_port]' >> build/selftest/unmatched.sdc
 	! CHECK_DB=build/selftest/damaged.odb CHECK_SDC=build/selftest/unmatched.sdc \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/check_flow.tcl > build/selftest/check_flow.log 2>&1
@@ -57,10 +64,32 @@ check-flow-selftest: $(FLOW_OUT)/3_place.odb
 early: $(FLOW_OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb --out build/signoff/early
 
-# Continuous integration: function, then the flow through placement
+# Renew every grade's constraints, make settings and design description from flow/grades.tcl
+grade-files:
+	tclsh scripts/grade_files.tcl write
+
+# Fail when a grade file differs from what its template and flow/grades.tcl give
+check-grade-files:
+	tclsh scripts/grade_files.tcl check
+
+# Show the comparison failing on a copy with one hand-edited constraint
+check-grade-files-selftest:
+	rm -rf build/selftest/grades && mkdir -p build/selftest/grades/constraints build/selftest/grades/flow
+	cp -r constraints/* build/selftest/grades/constraints/
+	cp flow/grades.tcl flow/grade_*.mk build/selftest/grades/flow/
+	cp design.json design_*.json build/selftest/grades/
+	sed -i 's/-period 870/-period 880/' build/selftest/grades/constraints/window_buffer_1150_func.sdc
+	! tclsh scripts/grade_files.tcl check build/selftest/grades > build/selftest/grades.log 2>&1
+	grep -q "window_buffer_1150_func.sdc differs" build/selftest/grades.log
+	@echo "check-grade-files-selftest: the edited copy failed as it should"
+
+# Continuous integration: function of both grades, then the 1.06 GHz grade's flow through placement
 ci:
 	$(PYTHON) model/window_buffer_model.py check
+	$(MAKE) check-grade-files
+	$(MAKE) check-grade-files-selftest
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+	signoff run signoff/window_buffer_1150.toml --only lock,design,bench --out build/signoff/ci_function_1150
 	$(MAKE) place
 	$(MAKE) check-constant-flops
 	$(MAKE) check-constant-flops-selftest
@@ -131,8 +160,9 @@ own-checks: $(FLOW_OUT)/6_final.odb
 # Rebuild the block to GDS, then run sign-off and the project's checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run, for a run whose figures are to be kept.
 SIGNOFF_ARGS ?=
+# GRADE=1150 builds and signs off the 1.15 GHz grade in its own folders.
 signoff: handoff
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/window_buffer; echo $$? > build/signoff_status
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/$(GRADE_NAME); echo $$? > build/$(GRADE_NAME).signoff_status
 	$(MAKE) -k own-checks
-	test "$$(cat build/signoff_status)" = 0
+	test "$$(cat build/$(GRADE_NAME).signoff_status)" = 0
 

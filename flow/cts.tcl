@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 
 # Read the placement
 read_db $out/3_place.odb
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -85,7 +85,7 @@ detailed_placement
 
 # Time against the built tree, so that the port budgets count from the mean register arrival
 set ::clock_tree_built 1
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold

@@ -15,7 +15,7 @@ set out $::env(FLOW_OUT)
 # Read the routed design
 read_db $out/5_2_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -87,20 +87,20 @@ repair_clock_slew 62 4 0
 # so the repair sees that net on the placement estimate.
 set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization 68
+repair_design -slew_margin $::env(FLOW_ECO_SLEW_MARGIN_PCT) -cap_margin $::env(FLOW_ECO_SLEW_MARGIN_PCT) -max_utilization 68
 puts "eco: slew misses $slew_before to [sta::max_slew_violation_count], capacitance misses $cap_before to [sta::max_capacitance_violation_count]"
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 # Repair setup by sizing and Vt swaps alone. In run r12 rebuffering stopped the stage with RSZ-0074
 # (a net's global route reached 1 of its 3 pins), and the routed design already meets setup.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 68 -skip_buffering -skip_gate_cloning \
+repair_timing -setup -setup_margin $::env(FLOW_ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_utilization 68 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -verbose
 add_sram_hold_margin 10
 # 8 ps of hold margin: the whole route after this stage moves hold slack by a few picoseconds. In run r15
 # the ECO left hold at +4.0 ps against a 4 ps margin (34 endpoints repaired, 20 buffers), and after the
 # whole route one scan path read -1.0 ps at the fast corner. On r15's final database 280 endpoints lay
 # under 8 ps and 95 under 6.
-repair_hold 8 68
+repair_hold $::env(FLOW_ECO_HOLD_MARGIN_PS) 68
 report_clock_slew_worst
 
 # Free the new and resized cells, legalize them around the rest, and lock nothing afterwards

@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 # Read the routed design after its ECO and Vt swaps
 read_db $out/5_4_vt.odb
 set ::clock_tree_built 1
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 
 # Fill every row gap, taps kept

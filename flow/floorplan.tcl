@@ -12,7 +12,7 @@ foreach lef $cell_lefs {
 read_lef $sram_lef
 read_verilog $out/1_synth.v
 link_design $::env(FLOW_TOP)
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 
 # Swap in scan flops before the core is sized

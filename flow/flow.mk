@@ -8,9 +8,6 @@ FLOW_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("de
 BANKS ?= 10
 FLOW_OUT ?= build/flow
 
-# Synthesis
-FLOW_PERIOD_PS ?= 943
-
 # Floorplan
 FLOW_UTILIZATION ?= 0.46
 
@@ -20,7 +17,12 @@ FLOW_PLACE_DENSITY ?= 0.60
 # Pictures, in pixels across the die
 FLOW_PICTURE_WIDTH ?= 2000
 
-export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY FLOW_PICTURE_WIDTH
+export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_UTILIZATION FLOW_PLACE_DENSITY FLOW_PICTURE_WIDTH
+
+# Speed grade settings (flow/grades.tcl, through flow/grade_GRADE.mk)
+export GRADE_NAME DESIGN_JSON FLOW_SDC FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_PERIOD_PS FLOW_LANE_PS FLOW_DMA_PS
+export FLOW_SHIFT_LANE_PS FLOW_SHIFT_DMA_PS FLOW_SRAM_MW FLOW_GLOBAL_ROUTE_SETUP_MARGIN_PS FLOW_ECO_SETUP_MARGIN_PS
+export FLOW_ECO_HOLD_MARGIN_PS FLOW_ECO_SLEW_MARGIN_PCT FLOW_VT_SWAP_MARGIN_PS
 
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
 OPENROAD_ROUTE ?= openroad -no_init -no_splash -exit -threads 12
@@ -72,14 +74,14 @@ $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.inputs
 
 # Floorplan, pins, taps and power grid
 $(FLOW_OUT)/floorplan.inputs: $(FLOW_OUT)/1_synth.v FORCE
-	$(call record_inputs,$< flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,$(FLOW_UTILIZATION))
+	$(call record_inputs,$< flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_UTILIZATION))
 
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/floorplan.inputs
 	$(call TIMED,floorplan) $(OPENROAD) flow/floorplan.tcl > $(FLOW_OUT)/floorplan.log 2>&1 || { tail -20 $(FLOW_OUT)/floorplan.log; exit 1; }
 
 # Global placement and scan chains
 $(FLOW_OUT)/global_place.inputs: $(FLOW_OUT)/2_floorplan.odb FORCE
-	$(call record_inputs,$< flow/global_place.tcl flow/scan.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,$(FLOW_PLACE_DENSITY))
+	$(call record_inputs,$< flow/global_place.tcl flow/scan.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_PLACE_DENSITY))
 
 $(FLOW_OUT)/3_1_place_gp.odb: $(FLOW_OUT)/global_place.inputs
 	$(call TIMED,global_place) $(OPENROAD) flow/global_place.tcl > $(FLOW_OUT)/global_place.log 2>&1 || { tail -20 $(FLOW_OUT)/global_place.log; exit 1; }
@@ -89,7 +91,7 @@ $(FLOW_OUT)/3_1_place_gp.odb: $(FLOW_OUT)/global_place.inputs
 
 # Repair and detailed placement
 $(FLOW_OUT)/place.inputs: $(FLOW_OUT)/3_1_place_gp.odb FORCE
-	$(call record_inputs,$< flow/place.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/place.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),)
 
 $(FLOW_OUT)/3_place.odb: $(FLOW_OUT)/place.inputs
 	$(call TIMED,place) $(OPENROAD) flow/place.tcl > $(FLOW_OUT)/place.log 2>&1 || { tail -20 $(FLOW_OUT)/place.log; exit 1; }
@@ -101,35 +103,35 @@ $(FLOW_OUT)/place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl flow/picture_mar
 
 # Clock trees, then setup and hold repair at both corners
 $(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/3_place.odb FORCE
-	$(call record_inputs,$< flow/cts.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/cts.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),)
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.inputs
 	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 || { tail -20 $(FLOW_OUT)/cts.log; exit 1; }
 
 # Global route and repair on its parasitics
 $(FLOW_OUT)/global_route.inputs: $(FLOW_OUT)/4_cts.odb FORCE
-	$(call record_inputs,$< flow/global_route.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/global_route.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_GLOBAL_ROUTE_SETUP_MARGIN_PS))
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.inputs
 	$(call TIMED,global_route) $(OPENROAD) flow/global_route.tcl > $(FLOW_OUT)/global_route.log 2>&1 || { tail -20 $(FLOW_OUT)/global_route.log; exit 1; }
 
 # Detailed route on 12 threads
 $(FLOW_OUT)/route.inputs: $(FLOW_OUT)/5_1_grt.odb FORCE
-	$(call record_inputs,$< flow/route.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/route.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),)
 
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/route.inputs
 	$(call TIMED,route) $(OPENROAD_ROUTE) flow/route.tcl > $(FLOW_OUT)/route.log 2>&1 || { tail -20 $(FLOW_OUT)/route.log; exit 1; }
 
 # ECO on the routed database: clock slew, setup and hold on extracted parasitics, then an incremental route
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/5_2_route.odb FORCE
-	$(call record_inputs,$< flow/eco.tcl flow/eco_clock.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/eco.tcl flow/eco_clock.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_ECO_SETUP_MARGIN_PS) $(FLOW_ECO_HOLD_MARGIN_PS) $(FLOW_ECO_SLEW_MARGIN_PCT))
 
 $(FLOW_OUT)/5_3_eco_grt.odb: $(FLOW_OUT)/eco.inputs
 	$(call TIMED,eco) $(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/eco.log 2>&1 || { tail -20 $(FLOW_OUT)/eco.log; exit 1; }
 
 # Detailed route of the repaired design
 $(FLOW_OUT)/eco_route.inputs: $(FLOW_OUT)/5_3_eco_grt.odb FORCE
-	$(call record_inputs,$< $(FLOW_OUT)/eco_summary.txt flow/eco_route.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< $(FLOW_OUT)/eco_summary.txt flow/eco_route.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),)
 
 # The whole design from its guides, every signal wire dropped (FLOW_ECO_WHOLE = 1, the default). Run r15's
 # route of the changed nets alone began its first pass over the whole design all the same (13.4 GB at 10%
@@ -150,7 +152,7 @@ endif
 
 # Setup touch-up by Vt swaps on the routed design, with no cell moved and no wire changed
 $(FLOW_OUT)/vt_swap.inputs: $(FLOW_OUT)/5_3_eco.odb FORCE
-	$(call record_inputs,$< $(FLOW_OUT)/5_3_eco.spef flow/vt_swap.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< $(FLOW_OUT)/5_3_eco.spef flow/vt_swap.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_VT_SWAP_MARGIN_PS))
 
 # One thread: with four, walking the worst path's pins crashed in sta::Path::vertex now and then
 $(FLOW_OUT)/5_4_vt.odb: $(FLOW_OUT)/vt_swap.inputs
@@ -158,7 +160,7 @@ $(FLOW_OUT)/5_4_vt.odb: $(FLOW_OUT)/vt_swap.inputs
 
 # Fill, final database, DEF, netlist and parasitics
 $(FLOW_OUT)/final.inputs: $(FLOW_OUT)/5_4_vt.odb FORCE
-	$(call record_inputs,$< flow/final.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/final.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),)
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.inputs
 	$(call TIMED,final) $(OPENROAD) flow/final.tcl > $(FLOW_OUT)/final.log 2>&1 || { tail -20 $(FLOW_OUT)/final.log; exit 1; }

@@ -6,7 +6,7 @@ set out $::env(FLOW_OUT)
 
 # Read the floorplan
 read_db $out/2_floorplan.odb
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 
 # Routing layers for the estimates

@@ -8,7 +8,7 @@ set out $::env(FLOW_OUT)
 # Read the clock trees
 read_db $out/4_cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 
 # Route signals on M2 to M7 and clocks on M4 to M7, so that M8 and M9 carry power alone
@@ -31,7 +31,7 @@ estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 # A margin of 8 ps covers what detailed routing cost the last run (r08: -0.6 ps at global route, -8.4 ps extracted).
-repair_timing -setup -setup_margin 8 -repair_tns 25 -max_utilization 64 -verbose
+repair_timing -setup -setup_margin $::env(FLOW_GLOBAL_ROUTE_SETUP_MARGIN_PS) -repair_tns 25 -max_utilization 64 -verbose
 
 # Repair hold at the fast corner with LVT buffers and delay cells, with 10 ps more at the SRAM inputs
 add_sram_hold_margin 10

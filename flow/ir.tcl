@@ -5,14 +5,15 @@ set out $::env(FLOW_OUT)
 
 # Read the placed design
 read_db $out/3_place.odb
-read_sdc constraints/window_buffer_func.sdc
+read_sdc $::env(FLOW_FUNC_SDC)
 apply_design_settings
 estimate_parasitics -placement
 
-# Take each SRAM at 3.5 mW, the specification's full-rate estimate
+# Take each SRAM at the grade's full-rate estimate (3.5 mW at 1.06 GHz, 3.8 mW at 1.15 GHz)
+set sram_power [expr {$::env(FLOW_SRAM_MW) * 1e-3}]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
-    set_pdnsim_inst_power -inst [$inst getName] -power 3.5e-3 -corner slow
+    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power -corner slow
   }
 }
 

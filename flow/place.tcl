@@ -6,7 +6,7 @@ set out $::env(FLOW_OUT)
 
 # Read the global placement
 read_db $out/3_1_place_gp.odb
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 # Read the global route
 read_db $out/5_1_grt.odb
 set ::clock_tree_built 1
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
 

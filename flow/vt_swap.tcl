@@ -12,7 +12,7 @@ set out $::env(FLOW_OUT)
 # Read the design after the ECO's route
 read_db $out/5_3_eco.odb
 set ::clock_tree_built 1
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -64,7 +64,7 @@ proc slvt_twin {master} {
 
 # Swap the LVT cells on the worst path, one round at a time, until it clears the margin
 # The margin covers the small difference between this extraction and sign-off's.
-set margin_ps 2.0
+set margin_ps $::env(FLOW_VT_SWAP_MARGIN_PS)
 set swapped {}
 for {set round 1} {$round <= 20} {incr round} {
   set path_end [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]

@@ -13,7 +13,7 @@ if {![file exists $database]} {
 }
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/window_buffer_func.sdc
+read_sdc $::env(FLOW_FUNC_SDC)
 apply_design_settings
 if {$spef ne ""} {
   read_spef -corner slow $spef

@@ -13,7 +13,7 @@ set output_ports {
 }
 
 # Functional periods, ps
-set periods {clk 943 ring_clk 10000}
+set periods [list clk $::env(FLOW_PERIOD_PS) ring_clk 10000]
 
 # Time each sampled port from its clock: an input's setup margin and an output's clock-to-output delay
 # The port gets a delay of 0 against its clock, so the margin or delay is the period less the slack.

@@ -33,8 +33,9 @@ step() {
 # Check inputs and tools
 icg_models=tests/models/asap7_icg.v
 sram_model=sim/fakeram_256x128.sv
-limits=signoff/window_buffer.limits.toml
-for file in "$netlist" "$icg_models" "$sram_model" "$limits" flow/setup.tcl design.json; do
+limits=signoff/${GRADE_NAME:-window_buffer}.limits.toml
+design=${DESIGN_JSON:-design.json}
+for file in "$netlist" "$icg_models" "$sram_model" "$limits" flow/setup.tcl "$design"; do
   [ -f "$file" ] || fail "missing file $file"
 done
 python=${PYTHON:-python3}
@@ -46,12 +47,12 @@ mkdir -p "$out" || fail "cannot create $out"
 step "netlist $netlist, output in $out"
 
 # Read the bench from design.json and the bounds from the limits
-"$python" - "$limits" > "$out/bench_setup.txt" <<'EOF' || fail "cannot read the bench of design.json or the goals of $limits"
+"$python" - "$limits" "$design" > "$out/bench_setup.txt" <<'EOF' || fail "cannot read the bench of design.json or the goals of $limits"
 import json
 import sys
 import tomllib
 
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 period = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk"]
 if len(period) != 1:

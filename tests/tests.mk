@@ -1,8 +1,8 @@
 # Scan, four-state and netlist bench simulations
 
-NETLIST ?= build/flow/6_final.v
-SYNTH_NETLIST ?= build/flow/1_synth.v
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+NETLIST ?= $(FLOW_OUT)/6_final.v
+SYNTH_NETLIST ?= $(FLOW_OUT)/1_synth.v
+SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 SCAN_SIM_OUT ?= build/scan_sim
 FOUR_STATE_OUT ?= build/four_state
 NETLIST_BENCH_OUT ?= build/netlist_bench
