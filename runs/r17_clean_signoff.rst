@@ -274,4 +274,4 @@ lines::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS window_buffer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Commit a0d565f is tagged ``v1.0``.
+Release 1.0 is commit a0d565f. A tag ``v1.0`` was made on it in one working copy and did not reach the repository, so the README's release table names the release by its commit.

@@ -159,7 +159,7 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0 beyond a stock block's markers (61,543 in 14 rules)
      - 8,715 final
    * - r17_clean_signoff (release 1.0)
-     - a0d565f (tag ``v1.0``): one ``make signoff`` from a fresh clone with an empty ``build/``
+     - a0d565f (release 1.0): one ``make signoff`` from a fresh clone with an empty ``build/``
      - 10
      - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared); the own checks pass
      - +2.2 final, after the Vt swap of 66 cells (sign-off: +2.2 func SS); -27.4 after the ECO's whole route
