@@ -76,7 +76,11 @@ module bank_arbiter #(
   logic drain_aged;
   logic drain_older;
 
-  // Find where requests overlap
+  // Hold where requests overlap. Each overlap is a register that takes the
+  // overlap of next cycle's masks, so that the grants start from registers
+  // rather than from ten-bank reductions of them. Run r17's worst setup paths
+  // at 943 ps, from drain_mask, refill_here and select_waited to the command
+  // registers, began with these reductions.
   logic tap_on_waited;
   logic tap_on_fresh;
   logic fresh_on_waited;
@@ -87,22 +91,6 @@ module bank_arbiter #(
   logic [3:0] drain_on_tap;
   logic [3:0] drain_on_fresh;
   logic [3:0][3:0] refill_on_drain;
-
-  assign tap_on_waited = |(tap_mask & waited_mask);
-  assign tap_on_fresh = |(tap_mask & fresh_mask);
-  assign fresh_on_waited = |(fresh_mask & waited_mask);
-
-  for (genvar i = 0; i < 4; i++) begin : g_overlap
-    assign refill_on_waited[i] = |(refill_mask[i] & waited_mask);
-    assign refill_on_tap[i] = |(refill_mask[i] & tap_mask);
-    assign refill_on_fresh[i] = |(refill_mask[i] & fresh_mask);
-    assign drain_on_waited[i] = |(drain_mask[i] & waited_mask);
-    assign drain_on_tap[i] = |(drain_mask[i] & tap_mask);
-    assign drain_on_fresh[i] = |(drain_mask[i] & fresh_mask);
-    for (genvar j = 0; j < 4; j++) begin : g_drain
-      assign refill_on_drain[i][j] = |(refill_mask[i] & drain_mask[j]);
-    end
-  end
 
   // Grant aged refill words
   logic [3:0] refill_aged_grant;
@@ -237,6 +225,140 @@ module bank_arbiter #(
 
   assign refill_age_step = (refill_age == AGE_LIMIT) ? AGE_LIMIT : refill_age + 4'd1;
   assign drain_age_step = (drain_age == AGE_LIMIT) ? AGE_LIMIT : drain_age + 4'd1;
+
+  // Form next cycle's overlaps. Each mask either keeps its value or loads its
+  // next request, so every overlap is picked from overlaps of register and
+  // input masks by the late loads and the fresh grant alone.
+  logic tap_on_waited_next;
+  logic tap_on_fresh_next;
+  logic fresh_on_waited_next;
+  logic [3:0] refill_on_waited_next;
+  logic [3:0] refill_on_tap_next;
+  logic [3:0] refill_on_fresh_next;
+  logic [3:0] drain_on_waited_next;
+  logic [3:0] drain_on_tap_next;
+  logic [3:0] drain_on_fresh_next;
+  logic [3:0][3:0] refill_on_drain_next;
+  logic tap_new_on_fresh;
+  logic tap_new_on_new_fresh;
+  logic tap_on_new_fresh;
+
+  assign tap_new_on_fresh = |(tap_next_mask & fresh_mask);
+  assign tap_new_on_new_fresh = |(tap_next_mask & writeback_mask);
+  assign tap_on_new_fresh = |(tap_mask & writeback_mask);
+
+  assign tap_on_waited_next = !fresh_grant && (tap_load ? tap_new_on_fresh : tap_on_fresh);
+  assign tap_on_fresh_next = writeback_accept && (tap_load ? tap_new_on_new_fresh : tap_on_new_fresh);
+  assign fresh_on_waited_next = writeback_accept && !fresh_grant && |(writeback_mask & fresh_mask);
+
+  for (genvar i = 0; i < 4; i++) begin : g_overlap_next
+    logic refill_new_on_fresh;
+    logic refill_new_on_tap;
+    logic refill_new_on_tap_new;
+    logic refill_on_tap_new;
+    logic refill_new_on_new_fresh;
+    logic refill_on_new_fresh;
+    logic drain_new_on_fresh;
+    logic drain_new_on_tap;
+    logic drain_new_on_tap_new;
+    logic drain_on_tap_new;
+    logic drain_new_on_new_fresh;
+    logic drain_on_new_fresh;
+
+    assign refill_new_on_fresh = |(refill_word_mask[i] & fresh_mask);
+    assign refill_new_on_tap = |(refill_word_mask[i] & tap_mask);
+    assign refill_new_on_tap_new = |(refill_word_mask[i] & tap_next_mask);
+    assign refill_on_tap_new = |(refill_mask[i] & tap_next_mask);
+    assign refill_new_on_new_fresh = |(refill_word_mask[i] & writeback_mask);
+    assign refill_on_new_fresh = |(refill_mask[i] & writeback_mask);
+    assign drain_new_on_fresh = |(drain_word_mask[i] & fresh_mask);
+    assign drain_new_on_tap = |(drain_word_mask[i] & tap_mask);
+    assign drain_new_on_tap_new = |(drain_word_mask[i] & tap_next_mask);
+    assign drain_on_tap_new = |(drain_mask[i] & tap_next_mask);
+    assign drain_new_on_new_fresh = |(drain_word_mask[i] & writeback_mask);
+    assign drain_on_new_fresh = |(drain_mask[i] & writeback_mask);
+
+    assign refill_on_waited_next[i] = !fresh_grant && (refill_load ? refill_new_on_fresh : refill_on_fresh[i]);
+    assign refill_on_fresh_next[i] = writeback_accept && (refill_load ? refill_new_on_new_fresh : refill_on_new_fresh);
+    assign refill_on_tap_next[i] = refill_load ? (tap_load ? refill_new_on_tap_new : refill_new_on_tap)
+                                               : (tap_load ? refill_on_tap_new : refill_on_tap[i]);
+    assign drain_on_waited_next[i] = !fresh_grant && (drain_load ? drain_new_on_fresh : drain_on_fresh[i]);
+    assign drain_on_fresh_next[i] = writeback_accept && (drain_load ? drain_new_on_new_fresh : drain_on_new_fresh);
+    assign drain_on_tap_next[i] = drain_load ? (tap_load ? drain_new_on_tap_new : drain_new_on_tap)
+                                             : (tap_load ? drain_on_tap_new : drain_on_tap[i]);
+
+    for (genvar j = 0; j < 4; j++) begin : g_drain
+      logic both_new;
+      logic refill_new;
+      logic drain_new;
+
+      assign both_new = |(refill_word_mask[i] & drain_word_mask[j]);
+      assign refill_new = |(refill_word_mask[i] & drain_mask[j]);
+      assign drain_new = |(refill_mask[i] & drain_word_mask[j]);
+      assign refill_on_drain_next[i][j] = refill_load ? (drain_load ? both_new : refill_new)
+                                                      : (drain_load ? drain_new : refill_on_drain[i][j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tap_on_waited <= 1'b0;
+      tap_on_fresh <= 1'b0;
+      fresh_on_waited <= 1'b0;
+      refill_on_waited <= '0;
+      refill_on_tap <= '0;
+      refill_on_fresh <= '0;
+      drain_on_waited <= '0;
+      drain_on_tap <= '0;
+      drain_on_fresh <= '0;
+      refill_on_drain <= '0;
+    end else begin
+      tap_on_waited <= tap_on_waited_next;
+      tap_on_fresh <= tap_on_fresh_next;
+      fresh_on_waited <= fresh_on_waited_next;
+      refill_on_waited <= refill_on_waited_next;
+      refill_on_tap <= refill_on_tap_next;
+      refill_on_fresh <= refill_on_fresh_next;
+      drain_on_waited <= drain_on_waited_next;
+      drain_on_tap <= drain_on_tap_next;
+      drain_on_fresh <= drain_on_fresh_next;
+      refill_on_drain <= refill_on_drain_next;
+    end
+  end
+
+  // Check every overlap register against the masks it stands for, from the
+  // first reset on, because registers start apart at power-up
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !reset) begin
+      assert (tap_on_waited == |(tap_mask & waited_mask) && tap_on_fresh == |(tap_mask & fresh_mask)
+              && fresh_on_waited == |(fresh_mask & waited_mask))
+        else $error("bank_arbiter: tap or write-back overlap register differs from its masks");
+      for (int i = 0; i < 4; i++) begin
+        assert (refill_on_waited[i] == |(refill_mask[i] & waited_mask) && refill_on_tap[i] == |(refill_mask[i] & tap_mask)
+                && refill_on_fresh[i] == |(refill_mask[i] & fresh_mask))
+          else $error("bank_arbiter: refill word %0d overlap register differs from its masks", i);
+        assert (drain_on_waited[i] == |(drain_mask[i] & waited_mask) && drain_on_tap[i] == |(drain_mask[i] & tap_mask)
+                && drain_on_fresh[i] == |(drain_mask[i] & fresh_mask))
+          else $error("bank_arbiter: drain word %0d overlap register differs from its masks", i);
+        for (int j = 0; j < 4; j++) begin
+          assert (refill_on_drain[i][j] == |(refill_mask[i] & drain_mask[j]))
+            else $error("bank_arbiter: refill word %0d and drain word %0d overlap register differs from the masks", i, j);
+        end
+      end
+    end
+  end
 
   // Update the tap and write-back requests. The tap gate stays open while
   // the next cycle can load a tap request, which is while that request is
