@@ -611,6 +611,11 @@ includes the ten SRAMs.
      - 9,968
      - 67
      - 19,955.3
+   * - Request overlaps in registers (commit 2d4133f)
+     - 48,482
+     - 10,077
+     - 67
+     - 20,104.6
 
 The second change adds three flops (one ``head_gate_open`` and one
 ``tap_gate_open`` in each wing) and about 800 cells, which are the hold
@@ -620,3 +625,67 @@ r12), and r15's sign-off found no ``beat_data`` pin over the slew limit,
 passed the RTL comparison and read 25.8 ps of port skew at SS. The
 setup limit moved from the gate enables to the wings' grant path (the
 README's open work).
+
+Request overlaps in registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r17's final database, timed with the flow constraints at the slow
+corner, has the arbiter's grant paths in the wings as its 20 worst setup
+endpoints. They start at the request masks of a wing's arbiter copy
+(``drain_mask``, and ``refill_mask`` and ``waited_mask``, whose flops carry
+the names ``refill_here`` and ``select_waited``) and end at the bank command
+registers or at the refill request registers behind their hold
+multiplexers. They pass 20 to 29 cells, buffers included. On the data and
+refill request paths the late select also drives a buffer tree of two to
+four levels (149 loads in 238 ps on the worst path, 70 loads in 211 ps on
+the refill request path). The launching arbiter register is clocked 43 to
+74 ps after the register that captures. The worst
+reads +2.2 ps at 943 ps and -70.8 ps with the 870 ps constraints.
+
+Every grant began with ten-bank reductions of these masks, such as
+``refill_on_tap``. The arbiter now holds each of these overlaps in a
+register. In any cycle a mask either keeps its value or takes its next
+request, so next cycle's overlap is picked from overlaps of present and
+incoming masks by the mask loads (``tap_load``, ``refill_load``,
+``drain_load``) and the fresh grant. The grants of a cycle therefore start
+at registers, while every grant stays in its own cycle. An assertion beside
+the registers compares each overlap with its masks in every cycle after the
+first reset, and it was seen failing on a copy with one load term left out.
+Each copy gains 43 flops. Synthesis removes the central copy's
+``waited_mask``, which nothing reads any more, and the five bits of it in
+each wing that belong to the other wing.
+
+The bench passes unchanged, with coverage and mutants (``signoff run
+signoff/window_buffer.toml --only lock,design,bench,coverage,mutants``):
+128 tile cycles, a tap latency of 5 cycles, write-back readability in 4,
+100% of lines and branches, and 30 of 30 and 20 of 20 mutants caught.
+
+The placement stage with the 870 ps constraints gave the figures below,
+on placement parasitics with ideal clocks, so the clock arrival gap above
+is not in them. The released RTL was placed by the same flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement at 870 ps, before its setup repair
+     - Released RTL
+     - Overlaps in registers
+   * - Worst slack
+     - -195.0 ps
+     - -97.9 ps
+   * - Failing endpoints
+     - 2,825
+     - 1,618
+   * - Total negative slack
+     - -291.9 ns
+     - -43.6 ns
+   * - Cells resized by the repair (Vt swaps)
+     - 1,602 (1,318)
+     - 245 (222)
+   * - SLVT cells after the stage
+     - 1,233
+     - 211
+
+After the repair both reach +2 ps, and the worst paths start at
+``refill_pending`` and ``refill_aged`` instead of the masks. The
+tree, global route and sign-off have not been run on the change.
