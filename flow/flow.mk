@@ -213,4 +213,22 @@ ir: $(FLOW_OUT)/3_place.odb
 check_floorplan: $(FLOW_OUT)/3_place.odb
 	openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 
+# Compare the flow's wire estimate with extracted parasitics, net by net, and time both
+# CALIBRATE_SPEF=none times the estimate alone, for a database that has no extraction.
+# CALIBRATE_ROUTED_DB names the SPEF's own database when it is not CALIBRATE_DB.
+CALIBRATE_DB ?= $(FLOW_OUT)/5_2_route.odb
+CALIBRATE_SPEF ?= $(FLOW_OUT)/5_2_route.spef
+CALIBRATE_ESTIMATE ?= placement
+CALIBRATE_ROUTED_DB ?=
+CALIBRATE_SIGNAL_RC ?=
+CALIBRATE_OUT ?= build/calibrate_wire_rc
+export CALIBRATE_DB CALIBRATE_SPEF CALIBRATE_ESTIMATE CALIBRATE_ROUTED_DB CALIBRATE_SIGNAL_RC CALIBRATE_OUT
+
+.PHONY: calibrate-wire-rc
+calibrate-wire-rc:
+	@mkdir -p $(CALIBRATE_OUT)
+	$(OPENROAD) scripts/calibrate_wire_rc.tcl > $(CALIBRATE_OUT)/calibrate.log 2>&1 || { tail -5 $(CALIBRATE_OUT)/calibrate.log; exit 1; }
+	@grep '^calibrate:' $(CALIBRATE_OUT)/calibrate.log
+	@cat $(CALIBRATE_OUT)/calibrate.txt
+
 FORCE:
