@@ -70,4 +70,9 @@ proc apply_design_settings {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   # Clock nets run on M5 and above, not at the platform's 51 ohm/um average.
   set_wire_rc -clock -layer M5
+  # Signal wires at 43.2 ohm/um, the extracted median per um of estimated length over the 10 to 50 um
+  # nets of run r17's detailed route (the platform gives 32.3, from other designs). Its capacitance
+  # already matched within 6% in the median, so it stays. The placement estimate then reads the long
+  # grant nets nearer the extraction (run r19).
+  set_wire_rc -signal -resistance 4.32e-02 -capacitance 1.73323e-01
 }
