@@ -38,11 +38,16 @@ apply_design_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Override the signal wire for a trial (CALIBRATE_SIGNAL_RC="R C" in the units of set_wire_rc)
+# Override the signal or clock wire for a trial (CALIBRATE_SIGNAL_RC or CALIBRATE_CLOCK_RC="R C", units of set_wire_rc)
 if {[info exists ::env(CALIBRATE_SIGNAL_RC)] && $::env(CALIBRATE_SIGNAL_RC) ne ""} {
   lassign $::env(CALIBRATE_SIGNAL_RC) trial_resistance trial_capacitance
   set_wire_rc -signal -resistance $trial_resistance -capacitance $trial_capacitance
   puts "calibrate: signal wire set to $trial_resistance kohm/um, $trial_capacitance fF/um"
+}
+if {[info exists ::env(CALIBRATE_CLOCK_RC)] && $::env(CALIBRATE_CLOCK_RC) ne ""} {
+  lassign $::env(CALIBRATE_CLOCK_RC) trial_resistance trial_capacitance
+  set_wire_rc -clock -resistance $trial_resistance -capacitance $trial_capacitance
+  puts "calibrate: clock wire set to $trial_resistance kohm/um, $trial_capacitance fF/um"
 }
 set scene [sta::cmd_scene]
 set signal_r [expr {[est::wire_signal_resistance $scene] * 1e-6}]
