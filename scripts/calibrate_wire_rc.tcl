@@ -33,7 +33,7 @@ file mkdir $out
 source flow/setup.tcl
 read_db $db_file
 set ::clock_tree_built 1
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 apply_design_settings
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -104,7 +104,7 @@ if {![file readable $estimate_spef]} {
   exit 1
 }
 # Read the constraints again, since the port budgets count from the mean clock arrival on these wires.
-read_sdc constraints/window_buffer_flow.sdc
+read_sdc $::env(FLOW_SDC)
 set report [timing_summary "$estimate estimate" $out/endpoints_estimate.csv]
 
 if {!$compare} {
@@ -457,7 +457,7 @@ puts [join $table "\n"]
 if {$routed_db eq $db_file} {
   read_spef -corner slow $spef_file
   read_spef -corner fast $spef_file
-  read_sdc constraints/window_buffer_flow.sdc
+  read_sdc $::env(FLOW_SDC)
   lappend report {*}[timing_summary "extracted" $out/endpoints_extracted.csv]
 }
 
