@@ -62,23 +62,6 @@ foreach net [$block getNets] {
 pin_access
 global_route -start_incremental
 
-# Registers more than 40 um from their clock driver move to a buffer of the same gate or root within
-# 25 um, if there is one (flow/eco_clock.tcl). On run r15's global route database 98% of the 10,261 clock
-# sinks lay within 20 um of their driver and all but 18 within 40 um. The moved nets keep their
-# extracted parasitics until the ECO's route: a net that lost a far register keeps that wire's load, which
-# errs on the slow side for the clock repair below, and a net that gained a register 25 um away or less
-# lacks that wire. The ECO's route extracts every net again.
-move_far_clock_sinks 40 25
-
-# Repairs: the clock drivers first, then setup and hold on the changed tree
-# Run r10 repaired the clock drivers last, at a 62 ps limit: clock slew then passed, but hold missed by
-# up to 9.5 ps at four registers behind the branches that it had changed. Here the timing repairs see
-# those branches. Drivers are only resized, since a resized driver keeps its extracted wire, while a new
-# clock buffer would drive a net without parasitics (EST-0027 in run r12).
-# 62 ps at the slow corner: run r09's sign-off read 68.5 ps at the typical corner on sinks that its ECO
-# had left at 75.5 ps at the slow corner, and the limit is 60 ps at the typical corner.
-repair_clock_slew 62 4 0
-
 # Signal slew and capacitance on the extracted parasitics, to 10% inside the limits. Run r15's sign-off
 # read 24 pins over the 320 ps slew limit at the slow corner (worst 366.8 ps at
 # u_west_wing.u_slot_gate.u_icg_part5/SE), on a scan enable net of 48 pins whose BUFx5 lay 44 to 70 um
@@ -89,6 +72,31 @@ set slew_before [sta::max_slew_violation_count]
 set cap_before [sta::max_capacitance_violation_count]
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 68
 puts "eco: slew misses $slew_before to [sta::max_slew_violation_count], capacitance misses $cap_before to [sta::max_capacitance_violation_count]"
+
+# Move registers still far from their clock driver
+# The global route stage moves them before the detailed route, so this finds nothing on a route made
+# since. On an older route (run r17's) the moved clock nets would keep their extraction from before the
+# move, and the scan path u_drain_path.g_narrow[3].u_west_narrow.sign to exponent[6] read +11.4 ps of hold
+# here against +0.2 ps at sign-off. Each changed net therefore gets a placement estimate. The estimator
+# crashes (signal 11) unless a repair has run in the session, so this step follows repair_design.
+set moved_nets [move_far_clock_sinks 40 25]
+foreach net $moved_nets {
+  est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+if {[llength $moved_nets] > 0} {
+  sta::delays_invalid
+  puts "eco: [llength $moved_nets] clock nets changed after the route, timed on a placement estimate until the ECO's route"
+}
+
+# Repairs: the clock drivers first, then setup and hold on the changed tree
+# Run r10 repaired the clock drivers last, at a 62 ps limit: clock slew then passed, but hold missed by
+# up to 9.5 ps at four registers behind the branches that it had changed. Here the timing repairs see
+# those branches. Drivers are only resized, since a resized driver keeps its extracted wire, while a new
+# clock buffer would drive a net without parasitics (EST-0027 in run r12).
+# 62 ps at the slow corner: run r09's sign-off read 68.5 ps at the typical corner on sinks that its ECO
+# had left at 75.5 ps at the slow corner, and the limit is 60 ps at the typical corner.
+repair_clock_slew 62 4 0
+
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
 # Repair setup by sizing and Vt swaps alone. In run r12 rebuffering stopped the stage with RSZ-0074

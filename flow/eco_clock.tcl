@@ -1,4 +1,4 @@
-# Window buffer ECO: registers far from their clock driver
+# Window buffer registers far from their clock driver
 #
 # The tree stage's slew repair gives a clock buffer of its own to the slow sinks of one driver and puts
 # it at their centre. In run r15 one such buffer (clock_slew_buffer_2, under a copy of the west wing's
@@ -36,7 +36,8 @@ proc clock_root_of {net} {
 }
 
 # Move each register whose clock driver is more than far_um away to the nearest buffer-driven clock net
-# below the same root, if that buffer is within near_um. Returns the number of registers moved.
+# below the same root, if that buffer is within near_um. Returns the clock nets that lost or gained a
+# register, each once.
 proc move_far_clock_sinks {far_um near_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -56,6 +57,7 @@ proc move_far_clock_sinks {far_um near_um} {
   }
 
   set moved 0
+  set changed [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match SDF* $master] && ![string match DFF* $master]} continue
@@ -95,9 +97,11 @@ proc move_far_clock_sinks {far_um near_um} {
     $iterm disconnect
     $iterm connect $nearest
     incr moved
+    dict set changed [$net getName] $net
+    dict set changed [$nearest getName] $nearest
     puts [format "eco clock: %s/CLK from %s (%.1f um) to %s (%.1f um), root %s" [$inst getName] \
       [$net getName] $distance [$nearest getName] $best $root]
   }
-  puts "eco clock: $moved registers moved to a nearer buffer of their clock root"
-  return $moved
+  puts "eco clock: $moved registers moved to a nearer buffer of their clock root, [dict size $changed] clock nets changed"
+  return [dict values $changed]
 }

@@ -108,7 +108,7 @@ $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.inputs
 
 # Global route and repair on its parasitics
 $(FLOW_OUT)/global_route.inputs: $(FLOW_OUT)/4_cts.odb FORCE
-	$(call record_inputs,$< flow/global_route.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/global_route.tcl flow/eco_clock.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
 
 $(FLOW_OUT)/5_1_grt.odb: $(FLOW_OUT)/global_route.inputs
 	$(call TIMED,global_route) $(OPENROAD) flow/global_route.tcl > $(FLOW_OUT)/global_route.log 2>&1 || { tail -20 $(FLOW_OUT)/global_route.log; exit 1; }

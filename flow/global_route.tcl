@@ -3,6 +3,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/clock.tcl
+source flow/eco_clock.tcl
 set out $::env(FLOW_OUT)
 
 # Read the clock trees
@@ -40,6 +41,16 @@ repair_hold 5 64
 # Keep the repaired design before the clock driver repair, so that a crash in the last steps costs
 # only those steps (run r14 lost its two hours of repair to one)
 write_db $out/5_1_grt_repaired.odb
+
+# Move far registers to a nearer buffer of their clock gate
+# Done here, before the detailed route, so that the route and its extraction draw the moved clock nets.
+# In run r17 the ECO moved them on the routed design and timed them on the route's extraction: the scan
+# path u_drain_path.g_narrow[3].u_west_narrow.sign to exponent[6] read +11.4 ps of hold there and +0.2 ps
+# at sign-off, so the ECO left it alone.
+global_route -start_incremental
+move_far_clock_sinks 40 25
+global_route -end_incremental -congestion_report_file $out/congestion_grt_sinks.rpt
+estimate_parasitics -global_routing
 
 # Strengthen the clock drivers whose sinks see a slow clock edge
 # This comes last: its database edits leave the parasitics estimate unusable for a later repair in this
