@@ -274,6 +274,181 @@ proc split_clock_gates {max_sinks} {
   return $added
 }
 
+# Split a list of {iterm x y} into spatial clusters of at most max_sinks and max_diameter (dbu)
+# Each cut falls along the wider side where the two halves' spread is least (a 2-means cut in one
+# dimension), so that a gap between two register groups becomes the boundary between two copies.
+proc cluster_sinks {sinks max_sinks max_diameter} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $sinks]
+  if {$count <= 1 || ($count <= $max_sinks && $width + $height <= $max_diameter)} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set values [lmap sink $sorted {lindex $sink $axis}]
+
+  # Find the cut with the least sum of squares on both sides
+  set total 0.0
+  set total_squares 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+    set total_squares [expr {$total_squares + double($value) * $value}]
+  }
+  set left 0.0
+  set left_squares 0.0
+  set best_cost inf
+  set best_split 1
+  for {set index 1} {$index < $count} {incr index} {
+    set value [lindex $values [expr {$index - 1}]]
+    set left [expr {$left + $value}]
+    set left_squares [expr {$left_squares + double($value) * $value}]
+    set right [expr {$total - $left}]
+    set right_squares [expr {$total_squares - $left_squares}]
+    set cost [expr {$left_squares - $left * $left / $index + $right_squares - $right * $right / ($count - $index)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best_split $index
+    }
+  }
+  return [concat \
+    [cluster_sinks [lrange $sorted 0 [expr {$best_split - 1}]] $max_sinks $max_diameter] \
+    [cluster_sinks [lrange $sorted $best_split end] $max_sinks $max_diameter]]
+}
+
+# Give each clock gate a copy at the center of every cluster of its registers
+proc cluster_clock_gates {max_sinks max_diameter_um} {
+  set block [ord::get_db_block]
+  set max_diameter [expr {$max_diameter_um * [$block getDbUnitsPerMicron]}]
+  set added 0
+  foreach gate [$block getInsts] {
+    set master [$gate getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] == 0} continue
+    set groups [cluster_sinks $sinks $max_sinks $max_diameter]
+    set clock_net [[$gate findITerm CLK] getNet]
+    set enable_net [[$gate findITerm ENA] getNet]
+    set test_net [[$gate findITerm SE] getNet]
+    set index 0
+    foreach group $groups {
+      set xs [lmap sink $group {lindex $sink 1}]
+      set ys [lmap sink $group {lindex $sink 2}]
+      set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      if {$index == 0} {
+        $gate setLocation $x $y
+        incr index
+        continue
+      }
+      set name "[$gate getName]_part$index"
+      set copy [odb::dbInst_create $block $master $name]
+      set copy_net [odb::dbNet_create $block "${name}_gclk"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm CLK] connect $clock_net
+      [$copy findITerm ENA] connect $enable_net
+      [$copy findITerm SE] connect $test_net
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr index
+      incr added
+    }
+    if {[llength $groups] > 1} {
+      puts [format "clock gates: %s split into %d clusters of %s registers" [$gate getName] [llength $groups] \
+        [join [lmap group $groups {llength $group}] ,]]
+    }
+  }
+  puts "clock gates: $added copies added"
+  return $added
+}
+
+# Stand flops in for every clock gate while the tree is built
+# The tree builder puts clock gates on a shallow tree of their own and then builds a tree below each,
+# so that a gate led its registers by about 94 ps (run r17). With count stand-in flops at each gate,
+# the register tree gives the gate a leaf buffer of its own, which hang_clock_gates then replaces.
+proc stand_in_clock_gates {count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+  set step [expr {[$block getDbUnitsPerMicron] / 2}]
+  set stand_ins {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set clock_pin [$gate findITerm CLK]
+    set clock_net [$clock_pin getNet]
+    if {$clock_net eq "NULL"} continue
+    lassign [$clock_pin getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      set stand_in [odb::dbInst_create $block $master "[$gate getName]_stand_in$index"]
+      # Spread the stand-ins on a 0.5 um grid, since the tree builder keeps one sink of a place
+      $stand_in setLocation [expr {$x + ($index % 4) * $step}] [expr {$y + ($index / 4) * $step}]
+      $stand_in setPlacementStatus PLACED
+      [$stand_in findITerm CLK] connect $clock_net
+      dict lappend stand_ins $gate $stand_in
+    }
+    $clock_pin disconnect
+  }
+  puts "clock gates: [dict size $stand_ins] gates stood in for by $count flops each"
+  return $stand_ins
+}
+
+# Put each gate in place of the leaf buffer that drives most of its stand-ins
+# The gate then drives its registers directly from the level above the leaves, so they see the clock
+# about when the free registers do. Leaf buffers left with no load are removed.
+proc hang_clock_gates {stand_ins} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set removed 0
+  dict for {gate flops} $stand_ins {
+    set counts {}
+    foreach flop $flops {
+      set net [[$flop findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        puts "clock gates: [$flop getName] left with no clock net"
+        continue
+      }
+      dict incr counts $net
+    }
+    set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+    set target $leaf
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set target [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    foreach net [dict keys $counts] {
+      dict set leaves $net 1
+    }
+    foreach flop $flops {
+      odb::dbInst_destroy $flop
+    }
+    [$gate findITerm CLK] connect $target
+  }
+  foreach leaf [dict keys $leaves] {
+    if {[llength [$leaf getITerms]] != 1} continue
+    set driver [[lindex [$leaf getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $leaf
+    incr removed
+  }
+  puts "clock gates: [dict size $stand_ins] gates hung in place of leaf buffers, $removed leaf buffers removed"
+}
+
 # Clock buffers and gates among the loads of a net, and the register pins
 proc clock_net_loads {net} {
   set buffers {}

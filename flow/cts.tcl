@@ -39,15 +39,34 @@ puts "cts: [dict size $sram_partners] SRAM clock pins taken off the tree"
 # ahead of its registers, and its enable's setup check loses that much. On this placement the tree
 # builder still puts two buffer levels below each copy, but the gates led their registers by 94 ps on
 # average, against 116 ps with the whole gates, and the worst setup slack after the tree rose by 17 ps.
-split_clock_gates 32
+# With FLOW_GATE_LEAVES=1, each gate instead gets a copy for every cluster of at most 16 registers
+# within 15 um, and the copies take the place of leaf buffers (below).
+set gate_leaves [expr {[info exists ::env(FLOW_GATE_LEAVES)] && $::env(FLOW_GATE_LEAVES)}]
+if {$gate_leaves} {
+  cluster_clock_gates 16 15
+} else {
+  split_clock_gates 32
+}
 detailed_placement
 global_connect
+
+# Stand flops in for the gates while the trees are built, with FLOW_GATE_LEAVES=1
+# Each gate then drives its registers directly from the level above the leaves. In run r21 this cut the
+# gate lead from 94 to 40 ps and the clock buffer and gate area by a third, but the clock pins of gates
+# that share a branch net reached 69 to 78 ps, over the 62 ps target, and on r17's placement a few gates
+# behind clock slew buffers put port registers 52 ps from the mean, so it is off by default.
+if {$gate_leaves} {
+  set stand_ins [stand_in_clock_gates 10]
+}
 
 # Build both trees
 # The trunk from the west pin to the core tree's root near the center gets the strongest buffer.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
+if {$gate_leaves} {
+  hang_clock_gates $stand_ins
+}
 
 # Hang each SRAM on the leaf net of the nearest flop that shared its clock net
 dict for {inst partners} $sram_partners {
@@ -80,7 +99,7 @@ detailed_placement
 # Sign-off bars clock pins above 60 ps at the typical corner. Run r09 repaired to 80 ps at the slow corner
 # and sign-off read 68.5 ps at the typical corner, so every stage now asks for 62 ps at the slow corner.
 estimate_parasitics -placement
-repair_clock_slew 62
+repair_clock_slew 62 8
 detailed_placement
 
 # Time against the built tree, so that the port budgets count from the mean register arrival

@@ -17,10 +17,13 @@ FLOW_UTILIZATION ?= 0.46
 # Placement
 FLOW_PLACE_DENSITY ?= 0.60
 
+# Clock tree: 1 puts each clock gate in place of a leaf buffer
+FLOW_GATE_LEAVES ?= 0
+
 # Pictures, in pixels across the die
 FLOW_PICTURE_WIDTH ?= 2000
 
-export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY FLOW_PICTURE_WIDTH
+export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_PERIOD_PS FLOW_UTILIZATION FLOW_PLACE_DENSITY FLOW_GATE_LEAVES FLOW_PICTURE_WIDTH
 
 OPENROAD ?= openroad -no_init -no_splash -exit -threads 4
 OPENROAD_ROUTE ?= openroad -no_init -no_splash -exit -threads 12
@@ -101,7 +104,7 @@ $(FLOW_OUT)/place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl flow/picture_mar
 
 # Clock trees, then setup and hold repair at both corners
 $(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/3_place.odb FORCE
-	$(call record_inputs,$< flow/cts.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,)
+	$(call record_inputs,$< flow/cts.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl constraints/window_buffer_flow.sdc,$(FLOW_GATE_LEAVES))
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.inputs
 	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 || { tail -20 $(FLOW_OUT)/cts.log; exit 1; }
