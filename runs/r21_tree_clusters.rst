@@ -194,6 +194,12 @@ the mean, over the port skew bound. The gates that share a branch net with
 others see 69 to 96 ps at their clock pins after the repair's passes, over
 the 62 ps target.
 
+A trial that let at most three gates take the place of leaf buffers on one
+branch net, and left the rest on their leaf nets, brought the worst clock pin
+to 62.1 ps on r17's placement and 68.3 ps on t870's, but the gates left on
+leaf nets came out late, and port skew missed on both (+42.4 and +42.2 ps at
+SS). It was not kept.
+
 Not run
 -------
 
