@@ -62,7 +62,8 @@ foreach net [$block getNets] {
 pin_access
 global_route -start_incremental
 
-# Signal slew and capacitance on the extracted parasitics, to 10% inside the limits. Run r15's sign-off
+# Signal slew and capacitance on the extracted parasitics, to the grade's margin inside the limits
+# (flow/grades.tcl). Run r15's sign-off
 # read 24 pins over the 320 ps slew limit at the slow corner (worst 366.8 ps at
 # u_west_wing.u_slot_gate.u_icg_part5/SE), on a scan enable net of 48 pins whose BUFx5 lay 44 to 70 um
 # from its far clock gates; the global route stage had repaired that net on the global route estimate
