@@ -6,7 +6,8 @@ had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
 second reading of the revised plan added the cases R1 to R4. The runs after
 the RTL freeze (r12 to r17) and their records added F1 to F9, and comparing
-the reference model with the RTL cycle by cycle added M1. The last column names the bench
+the reference model with the RTL cycle by cycle added M1. Reading release
+1.0 for the 1.15 GHz grade added G1 to G5. The last column names the bench
 run or flow run that covers the finding.
 
 .. list-table::
@@ -153,3 +154,28 @@ run or flow run that covers the finding.
      - medium
      - The plan now gives each cycle as the RTL has it (issue rules and pipeline), and the model follows it. The model writes the timing of every bench sweep that it can represent into ``tb/window_buffer_model_figures.sv`` (``make model``), and the bench compares each such sweep with it.
      - Every bench run (199 sweeps held to the model, 86 not compared, each with its reason); ``make bench-model-selftest`` (spans one cycle long fail the bench)
+   * - G1
+     - The README and run r17's record named a tag ``v1.0`` that never reached the repository, so release 1.0 could not be found from its name.
+     - low
+     - The README's release table names every release by grade, commit, run and result. Run r17's record and the runs table name release 1.0 by its commit, a0d565f.
+     - README, section Releases (commit 7cd2f76)
+   * - G2
+     - Hold at FF signed at +0.2 ps on the scan path ``u_drain_path.g_narrow[3].u_west_narrow.sign`` to ``exponent[6]``, which the ECO had judged at +11.4 ps on the clock nets' extraction from before ``move_far_clock_sinks`` moved their far registers (F9). The release figure was therefore not the margin that the flow meant to leave.
+     - medium
+     - The global route stage moves far registers before the detailed route, so the route and its extraction draw the moved clock nets. The ECO keeps the move as a guard and times any net it still changes on a placement estimate.
+     - Run r20 on r17's route (the ECO reads the path at -0.2 ps and repairs it to +33.2 ps); runs r23 and r24 (the whole flow, see the runs table)
+   * - G3
+     - The placement and tree stages timed the block on the platform's average wire (32.3 ohm/um), which read long signal nets 20 to 27% fast. In run r17 the tree stage read +2.5 ps and the global route stage then repaired 1,662 endpoints for 67 minutes, so an idea could not be judged before global route.
+     - medium
+     - The signal wire estimate is 43.2 ohm/um, the extracted median per um of run r17's 10 to 50 um nets. ``make calibrate-wire-rc`` compares the estimate with any routed extraction net by net.
+     - Run r19 (the estimate against r17's extraction by class and layer; the limiting grant path's placement slack on r17's route moved from +44.0 to +27.4 ps against -2.0 ps extracted); runs r23 and r24 (tree and global route stage figures with the new estimate)
+   * - G4
+     - The clock tree's cost was not stated. Run r17's tree has 2,401 clock buffers and 283 gate copies (811 um2) for about 10,000 registers, 335 ps of mean insertion at SS, 93.8 ps of register arrival spread at SS, and gates that lead their registers by 93 ps on average and 135 ps at most. The clock network draws 18.7 of 134 mW at TT with default activity (an estimate, since the total rests on the typical-only SRAM model).
+     - medium
+     - The cost is recorded with each run. Hanging each gate copy as a leaf (``FLOW_GATE_LEAVES=1``) cut the gate lead to 40 ps and the clock buffer area by a third, but broke the clock slew target at gates that share a branch net and missed port skew, so the released tree stays.
+     - Run r21 (the released tree's figures and the gate-leaf variants, on r17's placement and an 870 ps placement); run r18 (the grant capture registers clocked 52 to 84 ps before their launch registers at 870 ps)
+   * - G5
+     - The worst signal slew signed at 311.9 ps against the 320 ps limit at SS, on ``u_east_wing.fresh_data[50]`` (an INVx1 driving six loads about 100 um away). The ECO had repaired slew to 10% inside the limit on the detailed route's extraction, where this net read 277.4 ps, and its whole route then drew the net with 16% more wire.
+     - low
+     - The ECO repairs slew and capacitance to 20% inside the limits in both grades (``flow/grades.tcl``), which covers a reroute of that size.
+     - Run r19 (the net's slew on each extraction of r17); runs r23 and r24 (sign-off's worst slew, see the runs table)

@@ -104,6 +104,53 @@ none passes an SRAM.
 ``make handoff-check-selftest`` damages a copy of the views (the cases are in
 ``tests/cases/``) and shows each of these read-backs failing.
 
+Speed grades
+------------
+
+The block comes in two speed grades. Both are the same netlist function,
+cycle for cycle, with the same SRAMs, outline, pins, keep-out and layers, so
+either drops into the same floorplan. Only the core clock period, the port
+budgets that scale with it and the layout differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk`` period
+     - Lane budget
+     - DMA and core scan budget
+     - Sign-off configuration
+     - Build folder and views
+   * - 1.06 GHz
+     - 943 ps
+     - 380 ps
+     - 470 ps
+     - ``signoff/window_buffer.toml``
+     - ``build/flow``, ``build/views``
+   * - 1.15 GHz
+     - 870 ps
+     - 351 ps
+     - 434 ps
+     - ``signoff/window_buffer_1150.toml``
+     - ``build/flow_1150``, ``build/views_1150``
+
+``make`` builds the 1.06 GHz grade. Add ``GRADE=1150`` to any target for
+the faster one, for example::
+
+   make signoff GRADE=1150 HANDOFF_RUN=NAME
+   make handoff-check GRADE=1150
+
+Each grade's period, budgets, SRAM power estimate and repair margins are set
+in ``flow/grades.tcl``. ``make grade-files`` renders each grade's
+constraints and make settings from it, and CI fails when the rendered files
+differ from the committed ones. Shift mode, ``ring_clk`` and the ring
+budgets are the same in both grades. The views of the two grades carry the
+same cell and file names, so keep them in separate folders, as the build
+does. The layouts of the two grades differ, so the pin map and the
+keep-out straps below come from the 1.06 GHz grade's run. The pins have not
+moved between grades, because the floorplan places them before any timing
+is read.
+
 Outline and pins
 ----------------
 
