@@ -61,6 +61,7 @@ module refill_path
 
   logic skid_valid;
   logic skid_clk;
+  logic skid_gate_open;
   logic [255:0] skid_data;
   logic [3:0] skid_row;
   logic [7:0] skid_plane;
@@ -177,12 +178,27 @@ module refill_path
     end
   end
 
+  // Open the skid gate on the ready register, not on the stored beat. At
+  // 870 ps the enable from refill_tvalid missed the gate's early clock by
+  // 169 ps before repair and 13 ps after it (run r23's tree stage). The
+  // skid registers then also load in ready cycles without a beat, which no
+  // reader sees, since every reader waits for skid_valid.
+  assign skid_gate_open = ready;
+
   clock_gate u_skid_gate (
     .clk(clk),
-    .enable(store),
+    .enable(skid_gate_open),
     .test_enable(scan_enable),
     .gated_clk(skid_clk)
   );
+
+  // Store a beat only through an open skid gate
+  always @(posedge clk) begin
+    if (!reset) begin
+      assert (!store || skid_gate_open)
+        else $error("refill_path: beat stored with the skid gate closed");
+    end
+  end
 
   always_ff @(posedge skid_clk) begin
     skid_data <= refill_tdata;
