@@ -168,3 +168,43 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0 (detailed route)
      - 0 beyond a stock block's markers (61,543 lines in the deck's marker list, as r16)
      - 8,715 final
+   * - r18_trial_870
+     - 159c730 (release 1.0's RTL and flow) with the flow constraints at 870 ps
+     - 10
+     - global route (planned stop)
+     - -41.3 at global route (TNS -6,551.6); -23.0 after the tree
+     - -6,551.6
+     - +5.0
+     - 0
+     - not run
+     - 8,760
+   * - r19_wire_calibration
+     - 993a8a1 and 2e889e5, on r17's databases (nothing built)
+     - 10
+     - placement estimate against r17's extraction
+     - r17's route: +8.6 stock estimate, -8.4 calibrated, -2.0 extracted
+     - -50.4 calibrated
+     - not timed
+     - not run
+     - not run
+     - not built
+   * - r20_eco_clock_parasitics
+     - ce97617, the ECO's timing on r17's route (nothing routed)
+     - 10
+     - ECO repairs on r17's detailed route, no route after them
+     - not judged
+     - not judged
+     - the scan path to ``exponent[6]`` read -0.2 after the move and +33.2 after repair (r17 final +0.2)
+     - not run
+     - not run
+     - not built
+   * - r21_tree_clusters
+     - 714df61, tree trials on r17's placement and an 870 ps placement (no repair)
+     - 10
+     - clock tree before repair
+     - -193.7 at 870 ps with gates as leaves (not kept)
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not built
