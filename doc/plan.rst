@@ -616,6 +616,11 @@ includes the ten SRAMs.
      - 10,077
      - 67
      - 20,104.6
+   * - Skid gate on the ready register (commit ad26503)
+     - 48,570
+     - 10,077
+     - 67
+     - 20,106.2
 
 The second change adds three flops (one ``head_gate_open`` and one
 ``tap_gate_open`` in each wing) and about 800 cells, which are the hold
@@ -687,5 +692,36 @@ is not in them. The released RTL was placed by the same flow.
      - 211
 
 After the repair both reach +2 ps, and the worst paths start at
-``refill_pending`` and ``refill_aged`` instead of the masks. The
-tree, global route and sign-off have not been run on the change.
+``refill_pending`` and ``refill_aged`` instead of the masks. With this
+change and the calibrated wire estimate (run r19), the tree stage of the
+1.06 GHz grade repaired 722 failing endpoints to +0.4 ps in 6 minutes, where
+run r17's took 38 minutes (first start of run r24, commit 869cb6b).
+
+Skid gate on the ready register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The refill skid registers sit behind a clock gate whose enable was the
+stored beat, ``refill_tvalid`` and ``refill_tready`` with the framing
+state. That enable starts at the port, with the DMA budget already spent,
+and it must arrive before the clock at the gate copies, which see the clock
+about 150 ps before the registers that the budget counts from. At 943 ps
+this path passed. A first start of run r23 at 870 ps (commit 869cb6b, with
+the request overlaps in registers) repaired every other endpoint in its tree
+stage and left only the skid gate's enable, from -169.2 ps before repair to
+-13.3 ps after it at ``u_refill_path.u_skid_gate.u_icg_part1/ENA``.
+
+The gate now opens on the ``ready`` register, which is the port's
+``refill_tready`` before the reset term, so its enable starts at a register.
+A beat can be stored only in a cycle with ``ready`` set, so every beat
+still reaches the skid registers. In ready cycles without a beat the skid
+registers also load, but every reader of them (the queue entries and the
+head) waits for ``skid_valid``, which is set only in the cycle after a
+store, so nothing at the ports changes. An assertion checks that no beat is
+stored while the gate is closed, and it was seen failing on a copy with the
+gate on ``skid_valid``. The skid registers now toggle in every ready cycle,
+which costs some clock and data power while the DMA is idle.
+
+The bench, coverage and mutants pass unchanged (``signoff run
+signoff/window_buffer_1150.toml --only lock,design,bench,coverage,mutants``:
+128 tile cycles, a tap latency of 5, write-back readability in 4), and so
+does the gate-level bench on the synthesized netlist.
