@@ -694,8 +694,10 @@ is not in them. The released RTL was placed by the same flow.
 After the repair both reach +2 ps, and the worst paths start at
 ``refill_pending`` and ``refill_aged`` instead of the masks. With this
 change and the calibrated wire estimate (run r19), the tree stage of the
-1.06 GHz grade repaired 722 failing endpoints to +0.4 ps in 6 minutes, where
-run r17's took 38 minutes (first start of run r24, commit 869cb6b).
+1.06 GHz grade repaired 816 failing endpoints to +0.4 ps in 6 minutes,
+where run r17's took 38 minutes for 1,632 (first start of run r24, commit
+869cb6b). Its worst endpoint before repair was the refill skid gate's
+enable (-123.4 ps), which the next change takes out.
 
 Skid gate on the ready register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
