@@ -689,3 +689,103 @@ is not in them. The released RTL was placed by the same flow.
 After the repair both reach +2 ps, and the worst paths start at
 ``refill_pending`` and ``refill_aged`` instead of the masks. The
 tree, global route and sign-off have not been run on the change.
+
+Aged grants in registers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r23 placed the 1.15 GHz grade with the overlaps in registers. Before
+the place stage's setup repair, its 200 worst setup endpoints all started
+at ``refill_aged``, in the wing and central arbiter copies, with the worst
+at -94.9 ps and 1,623 failing endpoints. From ``refill_aged`` the grants run
+in series: the aged refill words, the aged drain words that they leave
+free, the tap bundle, the fresh write-back, and then the young words and
+the head loads picked by those two grants. The loads and the fresh grant
+then drive buffer trees of 81 to 422 loads into the hold multiplexers of
+the head beat (``beat_data``), the wings' drain request registers and the
+bank write data (run r22's record gives the classes).
+
+The aged grants (``refill_aged_grant``, ``drain_aged_grant``) are now
+registers that load next cycle's grants, so that the tap and fresh grants
+start from registers. A head that is aged in the next cycle keeps its beat
+in this one, so its masks and overlaps do not change. Next cycle's aged
+grants are therefore formed from this cycle's pending words less this
+cycle's grants, and from the fresh write-back's overlaps, which become the
+waited write-back's unless the fresh one is granted. The next values and the
+assertion's reference come from one function of the head state, so the rule
+itself is written once. An assertion beside the registers compares them in
+every cycle after the first reset with the grants that the heads' present
+registers give. It was seen failing in the drain run on a copy whose next
+drain grant took the present waited overlap instead of next cycle's. Each
+arbiter copy gains eight flops.
+
+The bench passes unchanged, with coverage and mutants (``signoff run
+signoff/window_buffer_1150.toml --only lock,design,bench,coverage,mutants``):
+128 tile cycles, a tap latency of 5 cycles, write-back readability in 4,
+100% of lines and branches, and 30 of 30 and 20 of 20 mutants caught. Note
+that the bench reaches the aged grants mainly in its drain run. Counted on a
+probe copy outside the bench, each arbiter copy gives an aged drain grant in
+190 cycles and an aged refill grant in 119 cycles of the drain run. The
+workload, wrap and formats runs give an aged drain grant in 5, 2 and 1
+cycles, and the wrap run an aged refill grant in 1.
+
+The synthesis counts (``make synth GRADE=1150``, slow corner, with the ten
+SRAMs) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cells
+     - Flops
+     - Clock gates
+     - Area (um2)
+   * - Request overlaps in registers (run r23)
+     - 48,482
+     - 10,077
+     - 67
+     - 20,104.6
+   * - Aged grants in registers
+     - 49,399
+     - 10,101
+     - 67
+     - 20,177.2
+
+The place stage with the 870 ps constraints gave the figures below, on
+placement parasitics with ideal clocks. Both rows were placed by the same
+flow from their own synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement at 870 ps
+     - Overlaps in registers (run r23)
+     - Aged grants in registers
+   * - Worst slack before the setup repair
+     - -94.9 ps
+     - -33.2 ps
+   * - Failing endpoints before the repair
+     - 1,623
+     - 79
+   * - Total negative slack before the repair
+     - -40.2 ns
+     - -0.57 ns
+   * - Cells resized by the repair (Vt swaps)
+     - 134 (113)
+     - 11 (11)
+   * - Worst slack after the repair
+     - +1.5 ps
+     - +0.4 ps
+   * - SLVT cells after the stage
+     - 103
+     - 11
+
+The paths through the aged grants into the head beat and the wings' refill
+registers now start at the grant registers and read -11.8 and -9.6 ps before
+the repair. On r23 the head beat's paths read -73.4 ps. The worst class is now ``beat_row``
+into the overlap registers (``refill_on_tap`` and the refill and drain
+overlaps), at 20 to 22 cells with a buffer tree of only 34 ps. That path
+maps the refill head's row to its word masks in the cycle in which the
+overlaps need them, so it is logic depth and not fan-out. Word masks held in
+a register loaded with the next head beat's masks would take it off the
+grant cycle. The tree, global route and sign-off stages have not been run
+on this change, apart from the tree stage trial in run r22.
