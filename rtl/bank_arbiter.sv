@@ -92,41 +92,26 @@ module bank_arbiter #(
   logic [3:0] drain_on_fresh;
   logic [3:0][3:0] refill_on_drain;
 
-  // Grant aged words: every refill word that the waited write-back leaves
-  // free, then at most one drain word a wing on the banks left over
-  function automatic logic [7:0] aged_grants(
-    input logic refill_aged_in,
-    input logic [3:0] refill_pending_in,
-    input logic [3:0] refill_on_waited_in,
-    input logic drain_aged_in,
-    input logic [3:0] drain_pending_in,
-    input logic [3:0] drain_on_waited_in,
-    input logic [3:0][3:0] refill_on_drain_in
-  );
-    logic [3:0] refill_grant_out;
-    logic [3:0] drain_free;
-    logic [3:0] drain_grant_out;
-
-    refill_grant_out = {4{refill_aged_in}} & refill_pending_in & ~refill_on_waited_in;
-    for (int j = 0; j < 4; j++) begin
-      logic refill_taken;
-
-      refill_taken = 1'b0;
-      for (int i = 0; i < 4; i++) begin
-        refill_taken = refill_taken | (refill_grant_out[i] & refill_on_drain_in[i][j]);
-      end
-      drain_free[j] = drain_aged_in & drain_pending_in[j] & ~drain_on_waited_in[j] & ~refill_taken;
-    end
-    drain_grant_out = drain_free & ~{drain_free[1:0], 2'b00};
-    return {drain_grant_out, refill_grant_out};
-  endfunction
-
-  // Hold the aged grants in registers loaded with next cycle's grants, so
-  // that the tap and fresh grants start from registers. Run r23's worst 200
-  // setup paths before placement repair at 870 ps all began at refill_aged,
-  // whose grants stood in front of tap_grant (-94.9 ps at drain_on_tap).
+  // Grant aged refill words
   logic [3:0] refill_aged_grant;
+
+  assign refill_aged_grant = {4{refill_aged}} & refill_pending & ~refill_on_waited;
+
+  // Grant aged drain words, one per wing
+  logic [3:0] drain_aged_free;
   logic [3:0] drain_aged_grant;
+
+  for (genvar j = 0; j < 4; j++) begin : g_drain_aged
+    logic refill_taken;
+
+    assign refill_taken = |(refill_aged_grant & {refill_on_drain[3][j], refill_on_drain[2][j], refill_on_drain[1][j], refill_on_drain[0][j]});
+    assign drain_aged_free[j] = drain_aged && drain_pending[j] && !drain_on_waited[j] && !refill_taken;
+    if (j < 2) begin : g_first
+      assign drain_aged_grant[j] = drain_aged_free[j];
+    end else begin : g_second
+      assign drain_aged_grant[j] = drain_aged_free[j] && !drain_aged_free[j - 2];
+    end
+  end
 
   // Grant the tap bundle whole
   assign tap_grant = tap_valid && !tap_on_waited && !(|(refill_aged_grant & refill_on_tap)) && !(|(drain_aged_grant & drain_on_tap));
@@ -241,31 +226,6 @@ module bank_arbiter #(
   assign refill_age_step = (refill_age == AGE_LIMIT) ? AGE_LIMIT : refill_age + 4'd1;
   assign drain_age_step = (drain_age == AGE_LIMIT) ? AGE_LIMIT : drain_age + 4'd1;
 
-  // Form next cycle's aged grants. A head that is aged next cycle keeps its
-  // beat in this one, so its masks and drain overlaps stay as they are. Only
-  // this cycle's grants and the fresh write-back's outcome change its inputs.
-  logic refill_aged_next;
-  logic drain_aged_next;
-  logic [3:0] refill_aged_grant_next;
-  logic [3:0] drain_aged_grant_next;
-
-  assign refill_aged_next = refill_keep && refill_age_step == AGE_LIMIT;
-  assign drain_aged_next = drain_keep && drain_age_step == AGE_LIMIT;
-  assign {drain_aged_grant_next, refill_aged_grant_next} = aged_grants(refill_aged_next, refill_pending & ~refill_grant,
-                                                                       refill_on_fresh & {4{!fresh_grant}}, drain_aged_next,
-                                                                       drain_pending & ~drain_grant, drain_on_fresh & {4{!fresh_grant}},
-                                                                       refill_on_drain);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      refill_aged_grant <= '0;
-      drain_aged_grant <= '0;
-    end else begin
-      refill_aged_grant <= refill_aged_grant_next;
-      drain_aged_grant <= drain_aged_grant_next;
-    end
-  end
-
   // Form next cycle's overlaps. Each mask either keeps its value or loads its
   // next request, so every overlap is picked from overlaps of register and
   // input masks by the late loads and the fresh grant alone.
@@ -366,8 +326,8 @@ module bank_arbiter #(
     end
   end
 
-  // Check every overlap and aged grant register against the registers it
-  // stands for, from the first reset on, because registers start apart at power-up
+  // Check every overlap register against the masks it stands for, from the
+  // first reset on, because registers start apart at power-up
   logic reset_seen;
 
   initial begin
@@ -397,9 +357,6 @@ module bank_arbiter #(
             else $error("bank_arbiter: refill word %0d and drain word %0d overlap register differs from the masks", i, j);
         end
       end
-      assert ({drain_aged_grant, refill_aged_grant} == aged_grants(refill_aged, refill_pending, refill_on_waited, drain_aged,
-                                                                   drain_pending, drain_on_waited, refill_on_drain))
-        else $error("bank_arbiter: aged grant register differs from the heads");
     end
   end
 
@@ -449,7 +406,7 @@ module bank_arbiter #(
     end else begin
       refill_present <= refill_load || refill_keep;
       refill_age <= refill_keep ? refill_age_step : '0;
-      refill_aged <= refill_aged_next;
+      refill_aged <= refill_keep && refill_age_step == AGE_LIMIT;
       if (refill_load) begin
         refill_pending <= 4'b1111;
         refill_mask <= refill_word_mask;
@@ -473,7 +430,7 @@ module bank_arbiter #(
     end else begin
       drain_present <= drain_load || drain_keep;
       drain_age <= drain_keep ? drain_age_step : '0;
-      drain_aged <= drain_aged_next;
+      drain_aged <= drain_keep && drain_age_step == AGE_LIMIT;
       drain_older <= drain_keep && (!refill_keep || drain_age_step > refill_age_step);
       if (drain_load) begin
         drain_pending <= 4'b1111;
