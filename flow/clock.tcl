@@ -562,3 +562,75 @@ proc clock_arrival {pin} {
   if {![llength $found]} { return "" }
   return [tcl::mathfunc::max {*}$found]
 }
+
+# Put stages buffers between each leaf net and its registers whose names match one of patterns
+# This is useful skew: the registers see the clock one leaf buffer later per stage, while the rest of the
+# net keeps its own. Each buffer copies the leaf driver, so that its registers see the same clock edge.
+proc delay_clock_leaves {patterns stages} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Group the matching registers by leaf net
+  set leaf_loads {}
+  set matches {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} continue
+    set matched ""
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched $pattern
+      }
+    }
+    if {$matched eq ""} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict lappend leaf_loads [$net getName] $iterm
+    dict incr matches $matched
+  }
+  foreach pattern $patterns {
+    if {![dict exists $matches $pattern]} {
+      error "clock delay: no register matches $pattern"
+    }
+    puts "clock delay: [dict get $matches $pattern] registers match $pattern"
+  }
+
+  # Buffer each group at its centre
+  set inserted 0
+  set registers 0
+  dict for {net_name iterms} $leaf_loads {
+    set net [$block findNet $net_name]
+    set cell BUFx8_ASAP7_75t_L
+    foreach iterm [$net getITerms] {
+      set driver [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && [string match BUF* [$driver getName]]} {
+        set cell [$driver getName]
+      }
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
+    set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/CLK"}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      incr inserted
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name clock_delay_buffer_$inserted -net_name clock_delay_net_$inserted
+    }
+    incr registers [llength $iterms]
+  }
+
+  # Mark the new nets as clock nets for the later stages
+  foreach net [$block getNets] {
+    if {[string match clock_delay_net_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "clock delay: $inserted buffers ahead of $registers registers on [dict size $leaf_loads] leaf nets"
+  return $inserted
+}
