@@ -53,10 +53,11 @@ proc clock_sink_drivers {} {
 # from a BUFx24, and four registers 80 um from another), where no driver is strong enough.
 proc buffer_slow_clock_sinks {driver sinks limit_ps} {
   set block [ord::get_db_block]
-  set net [[$driver findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    set net [[$driver findITerm GCLK] getNet]
+  set output [$driver findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$driver findITerm GCLK]
   }
+  set net [$output getNet]
   set slow_terms {}
   set sum_x 0.0
   set sum_y 0.0
@@ -106,6 +107,7 @@ proc repair_clock_slew {limit_ps {passes 4} {allow_buffers 1}} {
   set resized 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
+    set buffered 0
     set worst 0.0
     dict for {driver sinks} [clock_sink_drivers] {
       set slew 0.0
@@ -133,6 +135,7 @@ proc repair_clock_slew {limit_ps {passes 4} {allow_buffers 1}} {
         # The wire, not the driver, limits the edge: give the slow sinks a buffer of their own
         buffer_slow_clock_sinks $driver $sinks $limit_ps
         incr changed
+        incr buffered
         continue
       }
       replace_cell [$driver getName] $stronger
@@ -142,6 +145,11 @@ proc repair_clock_slew {limit_ps {passes 4} {allow_buffers 1}} {
     puts [format "clock slew: pass %d, worst sink slew %.1f ps, %d drivers resized" $pass $worst $changed]
     incr resized $changed
     if {$changed == 0} break
+    # A new buffer's net has no parasitics until they are estimated again, and would read as an ideal edge
+    # in the next pass (run r25: 61.8 ps in the pass, 111.1 ps once estimated, with gates as leaves)
+    if {$buffered > 0} {
+      estimate_parasitics -placement
+    }
   }
   return $resized
 }
