@@ -103,13 +103,12 @@ estimate_parasitics -placement
 # (run r21). The released tree keeps the four passes that built it.
 repair_clock_slew 62 [expr {$gate_leaves ? 8 : 4}]
 
-# Clock the grant capture registers later, one leaf buffer a stage, with FLOW_GRANT_SKEW=1 or more
-# The arbiter's state registers are never gated and come out late on the register tree, while the command,
-# refill slot and refill beat registers behind gates come out early. On run r23's placement the grant paths
-# into them launched 50 to 80 ps after their capture at the slow corner, and one stage cut the failing
-# endpoints before repair from 1,608 to 917 (run r25). The SRAM clock pins stay on the leaf nets of free
-# registers, so the command registers' paths into the SRAMs give up about 26 ps of their 570 ps.
-# This runs before the constraints are read again, so that the port budgets count from the new mean.
+# Clock the grant capture registers one leaf buffer later per stage, with FLOW_GRANT_SKEW=1 or more
+# The arbiter's state is never gated and sits late on the register tree, while the command, refill slot and
+# refill beat registers behind gates sit early: on run r23's placement the grant paths launched 50 to 80 ps
+# after their capture (run r25). It is off by default, because it moves the mean arrival by 4.8 ps and left
+# the earliest port register 0.8 ps inside the skew bound, and no routed run has used it yet. It comes
+# before the constraints are read again, so that the port budgets count from the new mean.
 set grant_skew [expr {[info exists ::env(FLOW_GRANT_SKEW)] ? $::env(FLOW_GRANT_SKEW) : 0}]
 if {$grant_skew > 0} {
   # insert_buffer stops with EST-0104 on the parasitics that the slew repair left, so estimate them again
