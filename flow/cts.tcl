@@ -106,9 +106,10 @@ repair_clock_slew 62 [expr {$gate_leaves ? 8 : 4}]
 # Clock the grant capture registers one leaf buffer later per stage, with FLOW_GRANT_SKEW=1 or more
 # The arbiter's state is never gated and sits late on the register tree, while the command, refill slot and
 # refill beat registers behind gates sit early: on run r23's placement the grant paths launched 50 to 80 ps
-# after their capture (run r25). It is off by default, because it moves the mean arrival by 4.8 ps and left
-# the earliest port register 0.8 ps inside the skew bound, and no routed run has used it yet. It comes
-# before the constraints are read again, so that the port budgets count from the new mean.
+# after their capture (run r25). It is off by default: it also delays the scan chain heads among these
+# registers, and on that placement the stage's legalization then put one of them 39.5 ps after the mean,
+# over the port skew bound. It comes before the constraints are read again, so that the port budgets
+# count from the new mean.
 set grant_skew [expr {[info exists ::env(FLOW_GRANT_SKEW)] ? $::env(FLOW_GRANT_SKEW) : 0}]
 if {$grant_skew > 0} {
   # insert_buffer stops with EST-0104 on the parasitics that the slew repair left, so estimate them again

@@ -286,17 +286,53 @@ reads -10.5 ps on the same bank's ``command_address[2]``.
      - 58,987, 8,784.6, 429
      - 58,513, 8,817.9, 498
 
-The later stages repair hold again on global route parasitics, but whether
-the extra hold at the delayed ``command_address`` registers costs setup
-there was not seen.
+``scripts/clock_report.tcl`` fails on the stage's database with the step,
+although it passed on the tree before the repair:
+
+.. code-block:: text
+
+   FAIL  clk      slow insertion mean  343.5 ps (313.0 to 408.4 over 9904 flops); 1337 port flops, worst  +39.5 ps from the mean at u_west_wing.g_bank[0].command_data[112]$_DFF_P_, bound 30.0 ps
+   FAIL  clk      fast insertion mean  212.3 ps (192.1 to 259.2 over 9904 flops); 1337 port flops, worst  +32.5 ps from the mean at u_west_wing.g_bank[0].command_data[112]$_DFF_P_, bound 30.0 ps
+
+That register heads a scan chain, so it is a port register. The
+legalization after the hold repair moves it away from its clock buffer, and
+the released stage's database already puts it +20.4 ps from the mean at
+FF (worst at SS -27.1 ps, at ``command_data[33]``). The step had added its
+24 ps on top. The step must therefore leave alone the port registers that
+sit at or after the mean, and delay only the early ones, which needs the
+propagated arrivals and a third reading of the constraints. That was not
+written.
+
+After global route
+------------------
+
+``flow/global_route.tcl`` then ran on the step's tree database (870 s,
+2.5 GB). Its repair started from 573 failing endpoints (WNS -38.8 ps at
+``u_west_wing.g_bank[2].command_address[3]``) and ended clean:
+
+.. code-block:: text
+
+   setup at the slow corner: WNS 7.6 ps, TNS 0.0 ps
+   hold at the fast corner: WNS 3.5 ps, TNS 0.0 ps
+   global route overflow 0 (M2 to M7 signals, M4 to M7 clocks)
+   cells 58873, area 8861.3 um2, utilization 50.9% (cells, taps and SRAMs over the core)
+   SLVT 677 of 58873 cells, 1.1%
+
+Its far sink move (``eco clock: 1 registers moved to a nearer buffer of
+their clock root``) brought the port skew back to -29.2 ps at SS on the
+placement estimate. r23's own global route stage, on the released tree,
+had not finished when this record was written (started 15:12, no repair
+line in its log 75 minutes later), so there is no released figure to set
+beside these.
 
 Not run
 -------
 
-* Global route, the detailed route and every later stage with
-  ``FLOW_GRANT_SKEW=1``. No figure here comes from routed or extracted
-  parasitics, and port skew after the route, where r17 read 4 ps more than
-  after the tree, is not known.
+* The detailed route and every later stage with ``FLOW_GRANT_SKEW=1``. No
+  figure here comes from routed or extracted parasitics, and port skew after
+  the route, where r17 read 4 ps more than after the tree, is not known.
+* A delay step that skips the late port registers, which the failure of
+  the port skew script on the tree stage's database calls for.
 * ``signoff`` on any database, the typical corner, and the 1.06 GHz grade.
 * A slew fix for gate leaves at the branch nets that several gates share,
   for the reason given above.
