@@ -571,10 +571,10 @@ proc clock_arrival {pin} {
   return [tcl::mathfunc::max {*}$found]
 }
 
-# Put stages buffers between each leaf net and its registers whose names match one of patterns
-# This is useful skew: the registers see the clock one leaf buffer later per stage, while the rest of the
+# Put stages buffers between each leaf net and its registers whose names match one of patterns, but for
+# the registers named in the dict skipped. This is useful skew: the registers see the clock one leaf buffer later per stage, while the rest of the
 # net keeps its own. Each buffer copies the leaf driver, so that its registers see the same clock edge.
-proc delay_clock_leaves {patterns stages} {
+proc delay_clock_leaves {patterns stages {skipped {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
@@ -591,6 +591,7 @@ proc delay_clock_leaves {patterns stages} {
       }
     }
     if {$matched eq ""} continue
+    if {[dict exists $skipped [get_name [get_cells [$inst getName]]]]} continue
     set iterm [$inst findITerm CLK]
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
@@ -641,4 +642,50 @@ proc delay_clock_leaves {patterns stages} {
   }
   puts "clock delay: $inserted buffers ahead of $registers registers on [dict size $leaf_loads] leaf nets"
   return $inserted
+}
+
+# Registers on port paths of the core clock that see the clock at or after the mean, at the slow corner
+proc late_port_registers {} {
+  # Run the arrival search, which the path iterators below do not start
+  worst_slack -max
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
+    if {![sta::is_clock $pin]} continue
+    set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
+    if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} continue
+    dict set arrivals [get_name [$pin instance]] $arrival
+  }
+  if {[dict size $arrivals] == 0} {
+    error "port registers: no propagated clock arrival found"
+  }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+
+  # Collect the registers that ports reach or that reach ports
+  set names [lmap port [all_inputs] {get_name $port}]
+  set inputs [get_ports [lsearch -all -inline -not -regexp $names {^(clk|ring_clk|rst_n|ring_rst_n|scan_enable)$}]]
+  set ports {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[$path_end pin] instance]
+    if {$inst ne "NULL"} {
+      dict set ports [get_name $inst] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [[[[$path_end path] start_path] pin] instance]
+    if {$inst ne "NULL"} {
+      dict set ports [get_name $inst] 1
+    }
+  }
+
+  set late {}
+  foreach name [dict keys $ports] {
+    if {[dict exists $arrivals $name] && [dict get $arrivals $name] >= $mean} {
+      dict set late $name 1
+    }
+  }
+  puts [format "port registers: %d of %d at or after the mean arrival of %.1f ps" [dict size $late] [dict size $ports] $mean]
+  return $late
 }

@@ -232,15 +232,15 @@ it, on a placement estimate.
 
 The step is in ``flow/cts.tcl`` behind ``FLOW_GRANT_SKEW`` (the number of
 stages, 0 by default, which builds the released tree), recorded in the tree
-stage's inputs. It runs before the constraints are read again, so that the
-port budgets count from the new mean. The first version matched
+stage's inputs. Its first version ran before the constraints were read
+again, so that the port budgets count from the new mean, and it matched
 ``*.command_address*``, which also caught the ring node's own
 ``command_address`` registers and put one of them 17.8 ps from the ring
 clock's mean. The patterns now name ``g_bank`` and the stage prints the
 count each pattern matches (1,280, 80, 304 and 304 registers). It stops
 with an error when a pattern matches no register, which a session with a
 pattern of no register's name confirmed.
-``scripts/clock_report.tcl`` on the step's tree database:
+``scripts/clock_report.tcl`` on the first version's tree, before the repair:
 
 .. code-block:: text
 
@@ -253,7 +253,8 @@ After the tree stage's repair
 
 The whole ``flow/cts.tcl`` then ran on the same placement, once with the
 default (its report equals r23's ``cts.txt`` line for line) and once with
-``FLOW_GRANT_SKEW=1``, each in 6 to 7 minutes. The step removed the one
+``FLOW_GRANT_SKEW=1`` (the first version of the step), each in 6 to 7
+minutes. The step removed the one
 setup failure that the repair left and saved 718 hold buffers, mostly at
 the SRAM write data. Hold after the stage's legalization reads worse: its
 repair reported +5.0 ps, and the final estimate reads -21.1 ps on
@@ -298,15 +299,33 @@ That register heads a scan chain, so it is a port register. The
 legalization after the hold repair moves it away from its clock buffer, and
 the released stage's database already puts it +20.4 ps from the mean at
 FF (worst at SS -27.1 ps, at ``command_data[33]``). The step had added its
-24 ps on top. The step must therefore leave alone the port registers that
-sit at or after the mean, and delay only the early ones, which needs the
-propagated arrivals and a third reading of the constraints. That was not
-written.
+24 ps on top.
+
+The step now runs after the constraints are read on the built tree, leaves
+alone the port registers whose clock arrives at or after the mean
+(``late_port_registers``: 770 of them, among them 6 ``command_data`` and 1
+``command_address`` register of the grant groups), and reads the
+constraints once more. Its first session stopped with ``port registers: no
+propagated clock arrival found``, because the path iterators do not start
+the arrival search, so the procedure now runs it first. The whole stage
+with this version gave the same setup and hold as above (+1.4 ps, -21.1 ps,
+4,204 hold buffers), and the late end of the port skew is mended, but the
+early end now misses by 0.5 ps:
+
+.. code-block:: text
+
+   FAIL  clk      slow insertion mean  343.5 ps (313.0 to 408.4 over 9904 flops); 1337 port flops, worst  -30.5 ps from the mean at u_refill_path.g_widen[15].u_widen.sign$_DFF_P_, bound 30.0 ps
+   ok    clk      fast insertion mean  212.3 ps (192.1 to 259.2 over 9904 flops); 1337 port flops, worst  -20.1 ps from the mean at u_refill_path.g_widen[15].u_widen.sign$_DFF_P_, bound 30.0 ps
+
+The delayed registers move the mean 4.7 ps later, and the earliest port
+register falls behind it. ``FLOW_GRANT_SKEW`` therefore stays off. A step
+that also delays the earliest port registers, or one that moves the mean
+less, was not written.
 
 After global route
 ------------------
 
-``flow/global_route.tcl`` then ran on the step's tree database (870 s,
+``flow/global_route.tcl`` then ran on the first version's tree database (870 s,
 2.5 GB). Its repair started from 573 failing endpoints (WNS -38.8 ps at
 ``u_west_wing.g_bank[2].command_address[3]``) and ended clean:
 
@@ -331,8 +350,8 @@ Not run
 * The detailed route and every later stage with ``FLOW_GRANT_SKEW=1``. No
   figure here comes from routed or extracted parasitics, and port skew after
   the route, where r17 read 4 ps more than after the tree, is not known.
-* A delay step that skips the late port registers, which the failure of
-  the port skew script on the tree stage's database calls for.
+* Global route on the second version's tree database, whose setup and
+  hold at the end of the tree stage equal the first version's.
 * ``signoff`` on any database, the typical corner, and the 1.06 GHz grade.
 * A slew fix for gate leaves at the branch nets that several gates share,
   for the reason given above.
