@@ -11,8 +11,10 @@ how far these capture registers are clocked ahead of the arbiter on the
 1.15 GHz grade's placement, what that costs before the tree stage's repair,
 and which change to the tree recovers it.
 
-Every figure below comes from run r23's ``3_place.odb`` (the 1.15 GHz grade
-at commit 869cb6b), copied into this run's build folder. The tree was built
+Every figure below comes from the ``3_place.odb`` of run r23's first
+start (the 1.15 GHz grade at commit 869cb6b, SHA-256 beginning fe2e372e),
+copied into this run's build folder. r23 was later started again on newer
+RTL, so its later stages do not belong to this placement. The tree was built
 as ``flow/cts.tcl`` builds it, up to but not including its setup and hold
 repair: the gate split, the tree, the SRAM clock pins, the register moves to
 leaf nets, the clock slew repair to 62 ps, and the constraints read again on
@@ -29,7 +31,7 @@ estimate.
 The released tree
 -----------------
 
-The released tree's figures equal those of r23's own tree stage before its
+The released tree's figures equal those of the tree stage of r23's first start before its
 repair (``Found 1608 endpoints with setup violations``, the same slew passes
 and gate arrivals).
 
@@ -339,10 +341,8 @@ After global route
 
 Its far sink move (``eco clock: 1 registers moved to a nearer buffer of
 their clock root``) brought the port skew back to -29.2 ps at SS on the
-placement estimate. r23's own global route stage, on the released tree,
-had not finished when this record was written (started 15:12, no repair
-line in its log 75 minutes later), so there is no released figure to set
-beside these.
+placement estimate. No released global route ran on this placement, so
+there is no released figure to set beside these.
 
 Not run
 -------
