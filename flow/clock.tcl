@@ -53,11 +53,10 @@ proc clock_sink_drivers {} {
 # from a BUFx24, and four registers 80 um from another), where no driver is strong enough.
 proc buffer_slow_clock_sinks {driver sinks limit_ps} {
   set block [ord::get_db_block]
-  set output [$driver findITerm Y]
-  if {$output eq "NULL"} {
-    set output [$driver findITerm GCLK]
+  set net [[$driver findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    set net [[$driver findITerm GCLK] getNet]
   }
-  set net [$output getNet]
   set slow_terms {}
   set sum_x 0.0
   set sum_y 0.0
@@ -107,7 +106,6 @@ proc repair_clock_slew {limit_ps {passes 4} {allow_buffers 1}} {
   set resized 0
   for {set pass 0} {$pass < $passes} {incr pass} {
     set changed 0
-    set buffered 0
     set worst 0.0
     dict for {driver sinks} [clock_sink_drivers] {
       set slew 0.0
@@ -135,7 +133,6 @@ proc repair_clock_slew {limit_ps {passes 4} {allow_buffers 1}} {
         # The wire, not the driver, limits the edge: give the slow sinks a buffer of their own
         buffer_slow_clock_sinks $driver $sinks $limit_ps
         incr changed
-        incr buffered
         continue
       }
       replace_cell [$driver getName] $stronger
@@ -145,11 +142,6 @@ proc repair_clock_slew {limit_ps {passes 4} {allow_buffers 1}} {
     puts [format "clock slew: pass %d, worst sink slew %.1f ps, %d drivers resized" $pass $worst $changed]
     incr resized $changed
     if {$changed == 0} break
-    # A new buffer's net has no parasitics until they are estimated again, and would read as an ideal edge
-    # in the next pass (run r25: 61.8 ps in the pass, 111.1 ps once estimated, with gates as leaves)
-    if {$buffered > 0} {
-      estimate_parasitics -placement
-    }
   }
   return $resized
 }
@@ -569,123 +561,4 @@ proc clock_arrival {pin} {
   $paths finish
   if {![llength $found]} { return "" }
   return [tcl::mathfunc::max {*}$found]
-}
-
-# Put stages buffers between each leaf net and its registers whose names match one of patterns, but for
-# the registers named in the dict skipped. This is useful skew: the registers see the clock one leaf buffer later per stage, while the rest of the
-# net keeps its own. Each buffer copies the leaf driver, so that its registers see the same clock edge.
-proc delay_clock_leaves {patterns stages {skipped {}}} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-
-  # Group the matching registers by leaf net
-  set leaf_loads {}
-  set matches {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match SDF* $master] && ![string match DFF* $master]} continue
-    set matched ""
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set matched $pattern
-      }
-    }
-    if {$matched eq ""} continue
-    if {[dict exists $skipped [get_name [get_cells [$inst getName]]]]} continue
-    set iterm [$inst findITerm CLK]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    dict lappend leaf_loads [$net getName] $iterm
-    dict incr matches $matched
-  }
-  foreach pattern $patterns {
-    if {![dict exists $matches $pattern]} {
-      error "clock delay: no register matches $pattern"
-    }
-    puts "clock delay: [dict get $matches $pattern] registers match $pattern"
-  }
-
-  # Buffer each group at its centre
-  set inserted 0
-  set registers 0
-  dict for {net_name iterms} $leaf_loads {
-    set net [$block findNet $net_name]
-    set cell BUFx8_ASAP7_75t_L
-    foreach iterm [$net getITerms] {
-      set driver [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal] && [string match BUF* [$driver getName]]} {
-        set cell [$driver getName]
-      }
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $iterms {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set location [list [expr {$sum_x / [llength $iterms] / $dbu}] [expr {$sum_y / [llength $iterms] / $dbu}]]
-    set pins [lmap iterm $iterms {get_pins "[[$iterm getInst] getName]/CLK"}]
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      incr inserted
-      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-        -buffer_name clock_delay_buffer_$inserted -net_name clock_delay_net_$inserted
-    }
-    incr registers [llength $iterms]
-  }
-
-  # Mark the new nets as clock nets for the later stages
-  foreach net [$block getNets] {
-    if {[string match clock_delay_net_* [$net getName]]} {
-      $net setSigType CLOCK
-    }
-  }
-  puts "clock delay: $inserted buffers ahead of $registers registers on [dict size $leaf_loads] leaf nets"
-  return $inserted
-}
-
-# Registers on port paths of the core clock that see the clock at or after the mean, at the slow corner
-proc late_port_registers {} {
-  # Run the arrival search, which the path iterators below do not start
-  worst_slack -max
-  set arrivals {}
-  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
-    if {![sta::is_clock $pin]} continue
-    set cell [get_name [get_lib_cells -of_objects [$pin instance]]]
-    if {[string match ICG* $cell] || [string match fakeram* $cell]} continue
-    set arrival [clock_arrival $pin]
-    if {$arrival eq ""} continue
-    dict set arrivals [get_name [$pin instance]] $arrival
-  }
-  if {[dict size $arrivals] == 0} {
-    error "port registers: no propagated clock arrival found"
-  }
-  set values [dict values $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-
-  # Collect the registers that ports reach or that reach ports
-  set names [lmap port [all_inputs] {get_name $port}]
-  set inputs [get_ports [lsearch -all -inline -not -regexp $names {^(clk|ring_clk|rst_n|ring_rst_n|scan_enable)$}]]
-  set ports {}
-  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set inst [[$path_end pin] instance]
-    if {$inst ne "NULL"} {
-      dict set ports [get_name $inst] 1
-    }
-  }
-  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set inst [[[[$path_end path] start_path] pin] instance]
-    if {$inst ne "NULL"} {
-      dict set ports [get_name $inst] 1
-    }
-  }
-
-  set late {}
-  foreach name [dict keys $ports] {
-    if {[dict exists $arrivals $name] && [dict get $arrivals $name] >= $mean} {
-      dict set late $name 1
-    }
-  }
-  puts [format "port registers: %d of %d at or after the mean arrival of %.1f ps" [dict size $late] [dict size $ports] $mean]
-  return $late
 }

@@ -108,22 +108,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
-
-# Clock the grant capture registers one leaf buffer later per stage, with FLOW_GRANT_SKEW=1 or more
-# The arbiter's state is never gated and sits late on the register tree, while the command, refill slot and
-# refill beat registers behind gates sit early: on run r23's placement the grant paths launched 50 to 80 ps
-# after their capture (run r25). Scan chain heads among them are port registers, so those already at or
-# after the mean keep their clock, and the constraints are read again so that the port budgets count from
-# the new mean. It is off by default: the mean moves 4.7 ps later, and at the end of this stage the
-# earliest port register then sat 30.5 ps before it, over the 30 ps bound.
-set grant_skew [expr {[info exists ::env(FLOW_GRANT_SKEW)] ? $::env(FLOW_GRANT_SKEW) : 0}]
-if {$grant_skew > 0} {
-  delay_clock_leaves {*.g_bank*.command_data* *.g_bank*.command_address* *.refill_slot_data* beat_data*} \
-    $grant_skew [late_port_registers]
-  detailed_placement
-  read_sdc $::env(FLOW_SDC)
-  estimate_parasitics -placement
-}
 report_clock_skew -setup
 report_clock_skew -hold
 report_gate_arrivals

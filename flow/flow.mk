@@ -17,13 +17,10 @@ FLOW_PLACE_DENSITY ?= 0.60
 # Clock tree: 1 puts each clock gate in place of a leaf buffer
 FLOW_GATE_LEAVES ?= 0
 
-# Clock tree: buffer stages ahead of the grant capture registers on their leaf nets
-FLOW_GRANT_SKEW ?= 0
-
 # Pictures, in pixels across the die
 FLOW_PICTURE_WIDTH ?= 2000
 
-export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_UTILIZATION FLOW_PLACE_DENSITY FLOW_GATE_LEAVES FLOW_GRANT_SKEW FLOW_PICTURE_WIDTH
+export FLOW_HOME FLOW_TOP FLOW_RTL BANKS FLOW_OUT FLOW_UTILIZATION FLOW_PLACE_DENSITY FLOW_GATE_LEAVES FLOW_PICTURE_WIDTH
 
 # Speed grade settings (flow/grades.tcl, through flow/grade_GRADE.mk)
 export GRADE_NAME DESIGN_JSON FLOW_SDC FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_PERIOD_PS FLOW_LANE_PS FLOW_DMA_PS
@@ -109,7 +106,7 @@ $(FLOW_OUT)/place.png: $(FLOW_OUT)/3_place.odb flow/picture.tcl flow/picture_mar
 
 # Clock trees, then setup and hold repair at both corners
 $(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/3_place.odb FORCE
-	$(call record_inputs,$< flow/cts.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_GATE_LEAVES) $(FLOW_GRANT_SKEW))
+	$(call record_inputs,$< flow/cts.tcl flow/clock.tcl flow/report.tcl flow/setup.tcl $(FLOW_SDC),$(FLOW_GATE_LEAVES))
 
 $(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.inputs
 	$(call TIMED,cts) $(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/cts.log 2>&1 || { tail -20 $(FLOW_OUT)/cts.log; exit 1; }
