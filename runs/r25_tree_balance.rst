@@ -11,6 +11,11 @@ how far these capture registers are clocked ahead of the arbiter on the
 1.15 GHz grade's placement, what that costs before the tree stage's repair,
 and which change to the tree recovers it.
 
+The skew step and the two clock slew repair fixes that this run made
+(commits 0507556, e2000d8 and 9b131b6) were taken out of the flow again in
+commit dab406c, so that runs r23 and r24 and the release keep one flow.
+They are the tree changes for a later run.
+
 Every figure below comes from the ``3_place.odb`` of run r23's first
 start (the 1.15 GHz grade at commit 869cb6b, SHA-256 beginning fe2e372e),
 copied into this run's build folder. r23 was later started again on newer

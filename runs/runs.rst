@@ -208,3 +208,23 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - not run
      - not run
      - not built
+   * - r22_next_class
+     - cd64a37 (aged grants in registers, taken out again), trial on 869cb6b's flow at 870 ps
+     - 10
+     - clock tree
+     - -33.2 before placement repair (-94.9 without the change); -1.8 after the tree (-12.9 without)
+     - -0.57 ns before placement repair
+     - +2.5 after the tree
+     - not run
+     - not run
+     - not built
+   * - r25_tree_balance
+     - 0507556 to 9b131b6 (grant skew step, taken out again), trials on the 870 ps placement of r23's first start
+     - 10
+     - clock tree; one global route
+     - +1.4 after the tree with the step (-12.9 without); +7.6 at global route
+     - 0 after the tree with the step
+     - -21.1 after the tree with the step (-10.5 without); +3.5 at global route
+     - 0
+     - not run
+     - not built
