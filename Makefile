@@ -101,18 +101,23 @@ ci:
 include flow/flow.mk
 include tests/tests.mk
 
+# Pictures of each grade's run, the 1.06 GHz grade's in runs/ and the others' in runs/GRADE/
+PICTURES := $(if $(filter 1060,$(GRADE)),runs,runs/$(GRADE))
+
 # Reduce the placed and routed pictures for the README
-runs/place.png: $(FLOW_OUT)/place.png
-runs/route.png: $(FLOW_OUT)/route.png
-runs/place.png runs/route.png:
+$(PICTURES)/place.png: $(FLOW_OUT)/place.png
+$(PICTURES)/route.png: $(FLOW_OUT)/route.png
+$(PICTURES)/place.png $(PICTURES)/route.png:
+	mkdir -p $(PICTURES)
 	convert $< -resize 480x -colors 32 $@
 
 # Keep the full-size pictures with the run records, on 64 colours so that each stays near 1 MB
-runs/place_full.png: $(FLOW_OUT)/place.png
-runs/route_full.png: $(FLOW_OUT)/route.png
-runs/clock_tree.png: $(FLOW_OUT)/clock_tree.png
-runs/congestion.png: $(FLOW_OUT)/congestion.png
-runs/place_full.png runs/route_full.png runs/clock_tree.png runs/congestion.png:
+$(PICTURES)/place_full.png: $(FLOW_OUT)/place.png
+$(PICTURES)/route_full.png: $(FLOW_OUT)/route.png
+$(PICTURES)/clock_tree.png: $(FLOW_OUT)/clock_tree.png
+$(PICTURES)/congestion.png: $(FLOW_OUT)/congestion.png
+$(PICTURES)/place_full.png $(PICTURES)/route_full.png $(PICTURES)/clock_tree.png $(PICTURES)/congestion.png:
+	mkdir -p $(PICTURES)
 	convert $< -colors 64 $@
 
 # Hand-off views from one database, each timing view in a session with its corner alone
