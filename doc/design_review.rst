@@ -168,7 +168,7 @@ run or flow run that covers the finding.
      - The placement and tree stages timed the block on the platform's average wire (32.3 ohm/um), which read long signal nets 20 to 27% fast. In run r17 the tree stage read +2.5 ps and the global route stage then repaired 1,662 endpoints for 67 minutes, so an idea could not be judged before global route.
      - medium
      - The signal wire estimate is 43.2 ohm/um, the extracted median per um of run r17's 10 to 50 um nets. ``make calibrate-wire-rc`` compares the estimate with any routed extraction net by net.
-     - Run r19 (the estimate against r17's extraction by class and layer; the limiting grant path's placement slack on r17's route moved from +44.0 to +27.4 ps against -2.0 ps extracted); runs r23 and r24 (tree and global route stage figures with the new estimate)
+     - Run r19 (the estimate against r17's extraction by class and layer; the limiting grant path's placement slack on r17's route moved from +44.0 to +27.4 ps against -2.0 ps extracted); runs r24 and r23 (the tree stage read +1.3 and +2.8 ps after its repair, and the global route stage began its repair at -48.6 and -26.6 ps, against +2.5 and -61.8 ps in r17, so the gap narrowed from 64 ps to 50 ps at 943 ps and 29 ps at 870 ps but remains; the global route repair took 14 and 46 minutes)
    * - G4
      - The clock tree's cost was not stated. Run r17's tree has 2,401 clock buffers and 283 gate copies (811 um2) for about 10,000 registers, 335 ps of mean insertion at SS, 93.8 ps of register arrival spread at SS, and gates that lead their registers by 93 ps on average and 135 ps at most. The clock network draws 18.7 of 134 mW at TT with default activity (an estimate, since the total rests on the typical-only SRAM model).
      - medium
