@@ -50,6 +50,10 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_data[*] ring_out_fra
 # Sign-off holds it constant in each mode, so it arrives with the clock edge and has the whole cycle.
 set_input_delay {*}$core_clock -max 0 [get_ports scan_enable]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_enable]
+# No hold check from the enable: sign-off holds it constant in both modes, so no hold check on it is
+# ever signed, and in run r23 the ECO's hold repair put an HB4xp67 near the root of its buffer tree
+# (198 ps), which broke the setup of every clock gate's test enable in the west wing by up to 122 ps.
+set_false_path -hold -from [get_ports scan_enable]
 
 # Scan ports, west edge
 # Chains 0 to 14 hold the core flops and chain 15 the ring flops.
