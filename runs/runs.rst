@@ -228,3 +228,23 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - not run
      - not built
+   * - r23_grade_1150
+     - 3be870a: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``
+     - 10
+     - Vt swap, stopped (``scan_enable`` hold cell, design review F10)
+     - +19.1 after the detailed route (extracted); -122.2 after the ECO's route
+     - -1,566.1 after the ECO's route
+     - +7.2 after the ECO's route
+     - 0
+     - 0 routing violations; sign-off not run
+     - 8,871 after the ECO
+   * - r24_grade_1060
+     - 3be870a: ``make signoff`` from a fresh clone with an empty ``build/``
+     - 10
+     - ECO route (unfinished when recorded)
+     - +3.5 after the detailed route (extracted)
+     - 0
+     - -53.2 after the detailed route (moved registers, for the ECO)
+     - 0
+     - 0 routing violations; sign-off not run
+     - 8,657 at global route
