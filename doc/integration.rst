@@ -147,9 +147,14 @@ differ from the committed ones. Shift mode, ``ring_clk`` and the ring
 budgets are the same in both grades. The views of the two grades carry the
 same cell and file names, so keep them in separate folders, as the build
 does. The layouts of the two grades differ, so the pin map and the
-keep-out straps below come from the 1.06 GHz grade's run. The pins have not
-moved between grades, because the floorplan places them before any timing
-is read.
+keep-out straps below come from the 1.06 GHz grade's run. The floorplan
+places the pins before any timing is read, so they should not move between
+grades, and ``make handoff-check GRADE=1150`` compares the committed pin map
+with the faster grade's database.
+
+No run of the 1.15 GHz grade has yet reached its views: run r23 routed the
+grade but stopped at its Vt swap stage (the runs table), so every figure in
+this guide still comes from the 1.06 GHz grade's release 1.0 (run r17).
 
 Outline and pins
 ----------------
