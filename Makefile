@@ -129,7 +129,7 @@ HANDOFF_RUN ?= unnamed
 HANDOFF_BENCH ?= 1
 export HANDOFF_DB HANDOFF_SPEF HANDOFF_GDS HANDOFF_VIEWS HANDOFF_RUN HANDOFF_BENCH
 
-.PHONY: pin-map handoff-check handoff-check-selftest
+.PHONY: pin-map handoff-check handoff-check-selftest check-scan-enable-tree
 
 handoff: $(HANDOFF_DB) $(HANDOFF_GDS)
 	bash scripts/handoff.sh
@@ -147,6 +147,11 @@ handoff-check:
 handoff-check-selftest:
 	bash tests/cases/damage_views.sh $(HANDOFF_VIEWS) build/damaged_views
 
+# Fail on a hold delay cell in the scan enable's buffer tree (design review F10)
+SCAN_ENABLE_DB ?= $(FLOW_OUT)/6_final.odb
+check-scan-enable-tree:
+	SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) openroad -no_init -no_splash -exit -threads 1 scripts/check_scan_enable_tree.tcl
+
 # Run the project's own checks on the final database, its netlist and its hand-off views
 # Run every check even when one fails, and fail at the end if any did
 own-checks: $(FLOW_OUT)/6_final.odb
@@ -159,6 +164,7 @@ own-checks: $(FLOW_OUT)/6_final.odb
 	$(MAKE) four-state || status=1; \
 	$(MAKE) netlist-bench || status=1; \
 	$(MAKE) handoff-check || status=1; \
+	$(MAKE) check-scan-enable-tree || status=1; \
 	if [ $$status -ne 0 ]; then echo "own-checks: at least one check failed"; fi; \
 	exit $$status
 

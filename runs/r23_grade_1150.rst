@@ -133,3 +133,27 @@ scan_enable]`` (commit 6c3166d), with its reason in the constraints. The
 shift paths through the scan inputs of gated registers, for which the
 enable is left free in the flow, keep their hold checks. The change reaches
 every stage of both grades, so both grades must be built again from it.
+
+The ECO was run again on a copy of r23's detailed route database with the
+new constraints (``flow/eco.tcl`` in a session of its own, four threads, the
+grade's settings). It inserted 354 hold buffers for 352 endpoints (355 for
+365 before), and none of them lies in the enable's tree:
+``make check-scan-enable-tree`` (``scripts/check_scan_enable_tree.tcl``,
+which walks the enable's buffers from the port) passes on that database with
+340 buffers in the tree, and fails on r23's own ECO database, naming
+``hold18630``. It also fails on a missing database. The ECO's route, the Vt
+swap and sign-off were not run on the new constraints, so the grade's
+routed figures after the ECO are not known yet. The check now runs with the
+project's own checks in ``make signoff``.
+
+What was not run
+----------------
+
+No final database, GDS, hand-off views, sign-off or own checks exist for
+this run. The clock tree and congestion pictures in ``runs/1150/`` were drawn
+from r23's tree and global route databases by ``flow/clock_picture.tcl`` and
+``flow/congestion_picture.tcl`` in sessions of their own (the pictures that
+``make runs/1150/clock_tree.png runs/1150/congestion.png GRADE=1150``
+draws). The routed layout picture waits for a final database. All slack
+figures rest on the SRAM's typical-only model with a 10% derate, so SRAM
+paths in them are estimates.
