@@ -74,8 +74,27 @@ right-hand column gives run r17's figure.
      - 2,977 s
    * - ECO
      - 523
-     - 
-     - 233 hold buffers, 17 slew misses to 0
-     -
+     - not timed after its repairs (the ECO's route gives the figure)
+     - 233 hold buffers for 229 endpoints; 17 slew misses to 0
+     - not counted
      -
      - 570 s
+
+The run was stopped nine minutes into its ECO route. By then run
+r23 had shown the ``scan_enable`` hold fault (design review F10), whose fix
+changes the flow constraints of both grades, so r24's commit could no longer
+be the release commit, and the route's memory was needed for the ECO route
+of r23's check of that fix. No ECO route, Vt swap, final database, sign-off
+or own checks exist for this run.
+
+The figures before the stop read well for the 1.06 GHz grade on the new RTL
+and flow. Setup was met at every stage, at +3.5 ps on the detailed route's
+extraction, and the global route stage took 14 minutes where r17's took 67.
+The hold misses after the detailed route (-53.2 ps) were the two scan paths
+whose capture registers the global route stage had moved after its hold
+repair, which the ECO repaired. ``make check-scan-enable-tree`` passes on
+this run's ECO database: its hold repair put no delay cell in the enable's
+tree, so the 1.06 GHz grade did not meet the fault that stopped r23.
+
+All slack figures rest on the SRAM's typical-only model with a 10% derate,
+so SRAM paths in them are estimates.

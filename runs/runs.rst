@@ -241,7 +241,7 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
    * - r24_grade_1060
      - 3be870a: ``make signoff`` from a fresh clone with an empty ``build/``
      - 10
-     - ECO route (unfinished when recorded)
+     - ECO route, stopped after 9 minutes (F10's fix changed both grades' constraints)
      - +3.5 after the detailed route (extracted)
      - 0
      - -53.2 after the detailed route (moved registers, for the ECO)
