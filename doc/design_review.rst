@@ -153,7 +153,7 @@ run or flow run that covers the finding.
      - The flow timed ``scan_enable`` with a hold check at every flop's scan enable, which sign-off never signs, since it holds the enable constant in both modes. In run r23 the ECO's hold repair put a hold delay cell near the root of the enable's buffer tree (198 ps), the west wing's gate test enables missed setup by up to 122.2 ps, and the Vt swap stage stopped.
      - medium
      - The flow constraints carry no hold check from ``scan_enable`` (commit 6c3166d). Shift paths through the scan inputs keep theirs.
-     - Run r23's record (the path and its cause); the ECO run again on r23's detailed route with the new constraints (r23's record). Not yet a whole run
+     - Run r23's record (the path and its cause); the ECO, its route and the Vt swap run again on r23's detailed route with the new constraints: no hold cell in the tree (``make check-scan-enable-tree``), setup +18.2 ps at SS and hold +6.9 ps at FF in the flow's extraction (r23's record). Not yet a whole run or a sign-off
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium

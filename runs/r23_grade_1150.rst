@@ -141,16 +141,44 @@ grade's settings). It inserted 354 hold buffers for 352 endpoints (355 for
 ``make check-scan-enable-tree`` (``scripts/check_scan_enable_tree.tcl``,
 which walks the enable's buffers from the port) passes on that database with
 340 buffers in the tree, and fails on r23's own ECO database, naming
-``hold18630``. It also fails on a missing database. The ECO's route, the Vt
-swap and sign-off were not run on the new constraints, so the grade's
-routed figures after the ECO are not known yet. The check now runs with the
+``hold18630``. It also fails on a missing database. The check now runs with the
 project's own checks in ``make signoff``.
+
+The ECO's whole route (``flow/eco_route.tcl``, 12 threads, 3,406 s) and the
+Vt swap (``flow/vt_swap.tcl``, one thread) then ran on that ECO database,
+in the same way. The flow's own extraction of the result read as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the ECO's route, flow extraction
+     - r23 (commit 3be870a)
+     - ECO again with 6c3166d's constraints
+   * - Setup WNS at SS
+     - -122.2 ps (``scan_enable`` to the gate test enables)
+     - +18.2 ps (``u_central_arbiter.refill_aged`` to ``beat_data[64]``)
+   * - Hold WNS at FF
+     - +7.2 ps
+     - +6.9 ps
+   * - Routing violations
+     - 0
+     - 0
+   * - Vt swap
+     - stopped, no LVT cell left on the path
+     - 0 cells swapped, none needed
+   * - SLVT
+     - 2.3%
+     - 1,368 of 59,896 cells, 2.3%
+
+This is a check of the fix on one run's routed database, not a run from a
+clean checkout. The final stage, GDS, hand-off views, sign-off and the own
+checks were not run on it, so the grade is not signed off.
 
 What was not run
 ----------------
 
 No final database, GDS, hand-off views, sign-off or own checks exist for
-this run. The clock tree and congestion pictures in ``runs/1150/`` were drawn
+this run or for the check of its fix. The clock tree and congestion pictures in ``runs/1150/`` were drawn
 from r23's tree and global route databases by ``flow/clock_picture.tcl`` and
 ``flow/congestion_picture.tcl`` in sessions of their own (the pictures that
 ``make runs/1150/clock_tree.png runs/1150/congestion.png GRADE=1150``

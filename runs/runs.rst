@@ -248,3 +248,13 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - 0 routing violations; sign-off not run
      - 8,657 at global route
+   * - r23_grade_1150, fix check
+     - 6c3166d's constraints: ECO, whole ECO route and Vt swap on r23's detailed route database
+     - 10
+     - Vt swap (no final stage, no sign-off)
+     - +18.2 after the ECO's route (flow extraction), no Vt swap needed
+     - 0
+     - +6.9
+     - 0
+     - 0 routing violations; sign-off not run
+     - 8,870
