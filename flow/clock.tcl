@@ -48,52 +48,69 @@ proc clock_sink_drivers {} {
   return $drivers
 }
 
-# Put a clock buffer at the centre of the sinks of one driver that see a slew above limit_ps
+# Put a clock buffer at the centre of each group of nearby sinks of one driver that see a slew above limit_ps
 # The tree builder leaves a few registers on long branch nets (run r09 after the tree: a register 63 um
 # from a BUFx24, and four registers 80 um from another), where no driver is strong enough.
-proc buffer_slow_clock_sinks {driver sinks limit_ps} {
+# The slow sinks of one net can lie in two places: in run r27 one buffer at the centre of 15 slow sinks of
+# a west wing drain gate copy stood 110 um from four drain path registers, which sign-off then read at
+# 85.0 ps against 60 at TT. A slow sink therefore joins the first group whose first sink lies within
+# group_um of it, and each group gets its own buffer.
+proc buffer_slow_clock_sinks {driver sinks limit_ps {group_um 20.0}} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set net [[$driver findITerm Y] getNet]
   if {$net eq "NULL"} {
     set net [[$driver findITerm GCLK] getNet]
   }
-  set slow_terms {}
-  set sum_x 0.0
-  set sum_y 0.0
+  # Each group: {seed_x seed_y sum_x sum_y terms}, in database units
+  set groups {}
+  set reach [expr {$group_um * $dbu}]
   foreach sink $sinks {
     set pin [get_pins -quiet $sink]
     if {[get_property $pin slew_max] <= $limit_ps} continue
     set iterm [$block findITerm $sink]
-    lappend slow_terms $iterm
     lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    if {!$found} {
+      error "clock slew: no location for $sink"
+    }
+    set joined 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y sum_x sum_y terms
+      if {hypot($x - $seed_x, $y - $seed_y) <= $reach} {
+        lset groups $index [list $seed_x $seed_y [expr {$sum_x + $x}] [expr {$sum_y + $y}] [concat $terms [list $iterm]]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $x $y $x $y [list $iterm]]
+    }
   }
-  set count [llength $slow_terms]
-  if {$count == 0} {
-    return
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {$sum_x / $count / $dbu}]
-  set y [expr {$sum_y / $count / $dbu}]
-  # Built in the database: the resizer's insert_buffer crashed on a single load once the global router's
-  # incremental mode was on (Signal 8 in dpl::Opendp::pointOffMacro, ECO trial on run r09's global route).
-  set name "clock_slew_buffer_[incr ::clock_slew_buffers]"
-  while {[$block findInst $name] ne "NULL"} {
+  foreach group $groups {
+    lassign $group seed_x seed_y sum_x sum_y terms
+    set count [llength $terms]
+    set x [expr {double($sum_x) / $count}]
+    set y [expr {double($sum_y) / $count}]
+    # Built in the database: the resizer's insert_buffer crashed on a single load once the global router's
+    # incremental mode was on (Signal 8 in dpl::Opendp::pointOffMacro, ECO trial on run r09's global route).
     set name "clock_slew_buffer_[incr ::clock_slew_buffers]"
+    while {[$block findInst $name] ne "NULL"} {
+      set name "clock_slew_buffer_[incr ::clock_slew_buffers]"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block "${name}_net"]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach sink $terms {
+      $sink disconnect
+      $sink connect $buffered
+    }
+    puts [format "clock slew: %s drives %d slow sinks of %s at (%.1f, %.1f)" $name $count [$driver getName] \
+      [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
-  $buffer setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
-  $buffer setPlacementStatus PLACED
-  set buffered [odb::dbNet_create $block "${name}_net"]
-  $buffered setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  foreach sink $slow_terms {
-    $sink disconnect
-    $sink connect $buffered
-  }
-  puts [format "clock slew: %s drives %d slow sinks of %s at (%.1f, %.1f)" $name $count [$driver getName] $x $y]
 }
 set clock_slew_buffers 0
 
