@@ -152,9 +152,18 @@ places the pins before any timing is read, so they should not move between
 grades, and ``make handoff-check GRADE=1150`` compares the committed pin map
 with the faster grade's database.
 
-No run of the 1.15 GHz grade has yet reached its views: run r23 routed the
-grade but stopped at its Vt swap stage (the runs table), so every figure in
-this guide still comes from the 1.06 GHz grade's release 1.0 (run r17).
+Release 1.1, with both grades, is not made yet (the README's release
+table), so every figure in this guide outside this section still comes from
+the 1.06 GHz grade's release 1.0 (run r17). Run r26 built the 1.15 GHz
+grade's views from commit 0a9dca7 (``SIGNOFF PASS``; ``make handoff-check GRADE=1150`` read every view back and compared the committed pin map with its database). They are not a release,
+since the 1.06 GHz grade from the same commit failed sign-off (run r27) and
+both grades are to be built again; the figures below are run r26's, for
+planning. The mean clock arrival at the block's registers, written at the
+head of each hand-off SDC, was 315.6 ps at the slow corner and 195.2 ps at
+the fast one for ``clk`` in functional mode (329.5 and 206.1 ps in shift
+mode), and 79.6 and 49.8 ps for ``ring_clk``. The netlist bench on its
+views' netlist read 128 tile cycles, a tap latency of 5 cycles and a
+write-back readability of 4 cycles, as in the 1.06 GHz grade.
 
 Outline and pins
 ----------------

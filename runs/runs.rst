@@ -258,3 +258,23 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0
      - 0 routing violations; sign-off not run
      - 8,870
+   * - r26_grade_1150
+     - 0a9dca7: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's own rows); the own checks pass; not a release (r27 from the same commit failed)
+     - +18.2 final, no Vt swap needed (sign-off: +18.2 func SS)
+     - 0 final
+     - +6.9 final (sign-off: +6.9 at FF, +12.4 at TT, +20.5 at SS)
+     - 0 (detailed route)
+     - 0 beyond a stock block's markers (60,832)
+     - 8,870 final
+   * - r27_grade_1060
+     - 0a9dca7: ``make signoff`` from a fresh clone with an empty ``build/``
+     - 10
+     - sign-off: ``SIGNOFF FAIL``, 27 checks pass, clocks fails (clock pin slew 85.0 ps at TT on four drain path registers, design review F11); own check ``make clock_report`` fails (port register 30.2 ps from the mean, bound 30)
+     - +15.0 final, no Vt swap needed (sign-off: +15.0 func SS)
+     - 0 final
+     - +3.1 final (sign-off: +3.6 at FF, +3.1 at TT, +0.05 at SS)
+     - 0 (detailed route)
+     - 0 beyond a stock block's markers (61,398)
+     - 8,686 final
