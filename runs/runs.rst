@@ -278,3 +278,23 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0 (detailed route)
      - 0 beyond a stock block's markers (61,398)
      - 8,686 final
+   * - r29_grade_1060 (release 1.1)
+     - feed2ff: ``make signoff`` from a fresh clone with an empty ``build/``
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's own rows, now committed); own check ``make clock_report`` fails (port register ``last_sent`` 31.2 ps from the mean at SS, the project's bound 30; sign-off's limit 47.15 passed); every other own check passes
+     - +12.0 final, after the Vt swap of 22 cells (-0.9 after the ECO's route; sign-off: +12.0 func SS)
+     - 0 final
+     - +6.5 final (sign-off: +6.5 at FF, +11.4 at TT, +21.0 at SS)
+     - 0 (detailed route)
+     - 0 beyond a stock block's markers (61,255)
+     - 8,686 final
+   * - r28_grade_1150 (release 1.1)
+     - feed2ff: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's own rows, now committed); every own check passes
+     - +8.6 final, no Vt swap needed (sign-off: +8.6 func SS)
+     - 0 final
+     - +6.9 final (sign-off: +6.9 at FF, +12.9 at TT, +22.5 at SS)
+     - 0 (detailed route)
+     - 0 beyond a stock block's markers (60,539)
+     - 8,870 final
