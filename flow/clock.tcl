@@ -579,3 +579,185 @@ proc clock_arrival {pin} {
   if {![llength $found]} { return "" }
   return [tcl::mathfunc::max {*}$found]
 }
+
+# Mid-point of the early and late clock arrival of one clock at a pin, at the slow corner, as the port
+# skew report reads it, or "" where that clock has no propagated arrival
+proc mid_clock_arrival {pin clock} {
+  set vertex [lindex [$pin vertices] 0]
+  set result {}
+  foreach side {min max} {
+    set found {}
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock]} continue
+      if {$path_corner ne "slow" || $path_clock ne $clock} continue
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+    $paths finish
+    if {![llength $found]} {
+      return ""
+    }
+    lappend result [tcl::mathfunc::$side {*}$found]
+  }
+  return [expr {([lindex $result 0] + [lindex $result 1]) / 2.0}]
+}
+
+# Registers of clk on port paths: the endpoints of paths from the data inputs and the start points of
+# paths to the outputs (clocks, resets and the scan enable left out), as the port skew report counts them.
+# registers is a dict from each flop of clk (no clock gate, no SRAM) to its clock pin.
+proc port_path_registers {registers} {
+  set skipped {clk ring_clk rst_n ring_rst_n scan_enable}
+  set inputs [lsearch -all -inline -not -regexp [lmap port [get_ports -filter "direction == input"] { get_name $port }] \
+    "^([join $skipped |])\$"]
+  set found [dict create]
+  foreach path_end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin instance] eq "NULL"} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[dict exists $registers $inst]} {
+      dict set found $inst 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [[[$path_end path] start_path] pin]
+    if {[$pin instance] eq "NULL"} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[dict exists $registers $inst]} {
+      dict set found $inst 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# The clock gate above a clock net, through buffers, or "" for the free-running tree
+proc clock_gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Move each port path register of clk whose clock arrival lies more than bound_ps from the mean register
+# arrival (slow corner, mid-point of early and late, as the port skew report reads it) to a nearby leaf net
+# of the same clock gate, or of the free-running tree, whose registers see the clock near the mean.
+# Run r29's tree stage put last_sent 22.9 ps after the mean, at the far end of a BUFx24 that drives 23 leaf
+# buffers over 92 um at the monitor keep-out's north-west corner; the extracted route then read 31.2 ps,
+# over the port skew bound of 30 ps that the clock report holds (sign-off's limit is 47.15 ps). The tree
+# builder balances all registers alike and knows nothing of the ports, so the port registers get this
+# tighter bound here, with room for what routing adds.
+# Only flops of clk move, and only between leaf nets that hold flops of clk alone; a leaf qualifies when
+# its driver is a buffer within reach_um of the register and it has fewer than max_sinks loads. The
+# nearest leaf within half the bound of the mean is taken, else the leaf closest to the mean if that gains
+# at least 5 ps. Returns the number of registers moved.
+proc balance_port_registers {bound_ps reach_um {max_sinks 32}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # The flops of clk and their arrivals; every other clock sink marks its net as no candidate
+  set registers [dict create]
+  set arrivals [dict create]
+  foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "direction == input"] {
+    if {![sta::is_clock $pin]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || $master eq $::sram_master} continue
+    set arrival [mid_clock_arrival $pin clk]
+    if {$arrival eq ""} continue
+    dict set registers $inst $pin
+    dict set arrivals $inst $arrival
+  }
+  if {[dict size $arrivals] == 0} {
+    error "port registers: no propagated clock arrival at any register of clk"
+  }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  # Candidate leaf nets: driven by a buffer, loaded by flops of clk only
+  set leaves [dict create]
+  dict for {inst arrival} $arrivals {
+    dict lappend leaves [[$inst findITerm CLK] getNet] $arrival
+  }
+  set candidates {}
+  dict for {net values} $leaves {
+    set driver ""
+    set loads 0
+    set foreign 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      incr loads
+      if {![dict exists $arrivals [$iterm getInst]]} {
+        set foreign 1
+      }
+    }
+    if {$foreign || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found x y
+    lappend candidates [list $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $loads $x $y \
+      [clock_gate_above $net]]
+  }
+  set moved 0
+  set worst 0.0
+  set left 0
+  foreach inst [port_path_registers $registers] {
+    set offset [expr {[dict get $arrivals $inst] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+    if {abs($offset) <= $bound_ps} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    set gate [clock_gate_above $net]
+    lassign [$iterm getAvgXY] found x y
+    set near ""
+    set near_distance inf
+    set closest ""
+    set closest_offset inf
+    foreach candidate $candidates {
+      lassign $candidate leaf leaf_arrival loads driver_x driver_y leaf_gate
+      if {$leaf eq $net || $leaf_gate ne $gate || $loads >= $max_sinks} continue
+      set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+      if {$distance > $reach_um} continue
+      set leaf_offset [expr {$leaf_arrival - $mean}]
+      if {abs($leaf_offset) <= $bound_ps / 2.0 && $distance < $near_distance} {
+        set near $leaf
+        set near_distance $distance
+      }
+      if {abs($leaf_offset) < abs($closest_offset)} {
+        set closest $leaf
+        set closest_offset $leaf_offset
+      }
+    }
+    set target $near
+    if {$target eq "" && $closest ne "" && abs($closest_offset) <= abs($offset) - 5.0} {
+      set target $closest
+    }
+    if {$target eq ""} {
+      incr left
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $target
+    incr moved
+    puts [format "port registers: %s %+.1f ps from the mean, from %s to %s" [$inst getName] $offset [$net getName] [$target getName]]
+  }
+  puts [format "port registers: mean arrival %.1f ps over %d flops of clk; worst port register %+.1f ps before the moves; %d moved, %d over %.1f ps with no better leaf within %.0f um" \
+    $mean [dict size $arrivals] $worst $moved $left $bound_ps $reach_um]
+  return $moved
+}

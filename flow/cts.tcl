@@ -112,6 +112,12 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_gate_arrivals
 
+# Hold the port registers of clk within 15 ps of the mean register arrival, where the port skew report
+# allows 30 ps after routing (run r29: last_sent +22.9 ps here, +31.2 ps extracted)
+if {[balance_port_registers 15 25] > 0} {
+  estimate_parasitics -placement
+}
+
 # Repair setup at the slow corner, where SLVT may replace LVT on critical paths
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use_cells
