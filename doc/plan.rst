@@ -370,6 +370,14 @@ same placement gave 84 to 145 ps (116 ps on average), and runs r12 and r13
 140 to 200 ps at the largest gates. After the tree is built, a register that the
 builder left on a net that also drives clock buffers is moved to the nearest
 leaf net below it, so that every port register hangs on a leaf.
+Once the tree is timed, a port register of ``clk`` whose clock arrival at SS
+lies more than 15 ps from the mean register arrival moves to a nearby leaf
+net (driver within 25 um) of the same gate, or of the free-running tree,
+whose registers see the clock near the mean (``balance_port_registers``).
+Run r29 called for it: its tree stage put ``last_sent`` 22.9 ps after the
+mean at the far end of a ``BUFx24`` that drives 23 leaves over 92 um, and
+the extracted route read 31.2 ps, over the 30 ps that ``make clock_report``
+holds the port registers to.
 
 Each reset pin drives only its ``reset_synchronizer``, two flops without a
 reset of their own, and the logic behind it sees a synchronous reset. A clock

@@ -298,3 +298,23 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0 (detailed route)
      - 0 beyond a stock block's markers (60,539)
      - 8,870 final
+   * - r30_grade_1060 (release 1.2)
+     - 21b35b7: ``make signoff`` from a fresh clone with an empty ``build/``
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's own rows, now committed); every own check passes (``make clock_report``: worst port register 17.4 ps from the mean at SS, bound 30)
+     - +4.9 final, after the Vt swap of 15 cells (-2.1 after the ECO's route; sign-off: +4.9 func SS)
+     - 0 final
+     - +6.7 final (sign-off: +6.7 at FF, +13.1 at TT, +19.8 at SS)
+     - 0 (detailed route)
+     - 0 beyond a stock block's markers (61,304)
+     - 8,687 final
+   * - r31_grade_1150
+     - 21b35b7: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``
+     - 10
+     - ECO route: killed for memory beside run r30's sign-off; the same ``make`` resumed at that stage and had not ended when this row was written (run r31's record)
+     - +19.1 after the detailed route (extracted)
+     - 0 after the detailed route
+     - -56.3 after the detailed route (the ECO repairs it)
+     - 0 (detailed route)
+     - not run
+     - 8,829 after global route

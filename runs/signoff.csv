@@ -4,19 +4,19 @@ window_buffer,bench_tile_cycles,128
 window_buffer,bench_tile_end_ns,3732
 window_buffer,bench_tile_start_ns,2765
 window_buffer,bench_writeback_latency_cycles,4
-window_buffer,cell_area_um2,8685.9
+window_buffer,cell_area_um2,8687.04
 window_buffer,core_area_um2,45349.6
 window_buffer,die_area_um2,47215.9
 window_buffer,excepted_endpoints,320
 window_buffer,exceptions,14
-window_buffer,hold_slack_ns,0.006451
+window_buffer,hold_slack_ns,0.006679
 window_buffer,max_delays_ns,0.943
 window_buffer,period_ns,0.943
-window_buffer,power_mw,85.5218
-window_buffer,setup_slack_ns,0.011968
+window_buffer,power_mw,85.5299
+window_buffer,setup_slack_ns,0.004931
 window_buffer,synth_cells,48560
 window_buffer,timed_endpoints,45222
-window_buffer,wire_length_um,637440
+window_buffer,wire_length_um,637506
 window_buffer_1150,bench_tap_latency_cycles,5
 window_buffer_1150,bench_tile_cycles,128
 window_buffer_1150,bench_tile_end_ns,3547
