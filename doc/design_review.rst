@@ -163,7 +163,7 @@ run or flow run that covers the finding.
      - The tree builder balances all registers alike and knows nothing of the ports. In runs r27 and r29 (1.06 GHz) the port register ``last_sent`` hung on a leaf buffer at the far end of a ``BUFx24`` that drives 23 leaf buffers over 92 um beside the monitor keep-out; the tree stage read it 22.9 ps after the mean register arrival at SS, and the extracted route 30.2 and 31.2 ps, over the project's own 30 ps bound (sign-off's limit, 47.15 ps, passed).
      - low
      - Once the tree is timed, a port register of ``clk`` more than 15 ps from the mean moves to a leaf net of the same gate, or of the free-running tree, within 25 um whose registers see the clock near the mean (``balance_port_registers`` in ``flow/clock.tcl``, commit 21b35b7).
-     - Tree stage on r29's placement (``last_sent`` moved from +22.3 ps; the worst port register then -20.2 ps at the tree stage); run r30's detailed route extraction (worst port register -18.1 ps at SS, ``drain_tdata[32]``). Run r30's sign-off (1.06 GHz, commit 21b35b7, ``SIGNOFF PASS``): port skew 17.4 ps at SS on ``drain_tdata[32]``, early, and ``make clock_report`` passes (17.4 and 11.6 ps at SS and FF). Run r31 (1.15 GHz, same commit) moved no register at its tree stage (worst +21.5 ps, no leaf of its gate within 25 um nearer the mean) and has not reached sign-off (its record)
+     - Tree stage on r29's placement (``last_sent`` moved from +22.3 ps; the worst port register then -20.2 ps at the tree stage); run r30's detailed route extraction (worst port register -18.1 ps at SS, ``drain_tdata[32]``). Run r30's sign-off (1.06 GHz, commit 21b35b7, ``SIGNOFF PASS``): port skew 17.4 ps at SS on ``drain_tdata[32]``, early, and ``make clock_report`` passes (17.4 and 11.6 ps at SS and FF). Run r31 (1.15 GHz, same commit) moved no register at its tree stage (worst +21.5 ps, no leaf of its gate within 25 um nearer the mean); on its final extraction the own script reads +27.0 ps at SS on ``u_refill_path.plane[2]``, which was within 15 ps at the tree stage, so the bound's room for routing is thin. r31 has not reached sign-off (its record)
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium

@@ -8,8 +8,10 @@ the same commit)::
     make signoff GRADE=1150 HANDOFF_RUN=r31 SIGNOFF_ARGS=--record
 
 with the detailed routes on the same lock as run r30's (run r30's record).
-The run has not reached sign-off: its ECO route was killed, and the rerun
-of that stage had not ended when this record was committed.
+The run has not signed off: its ECO route was killed for memory, the same
+``make`` resumed at that stage and reached the final database and the
+hand-off views, and its ``signoff run`` had not ended when this record was
+committed.
 
 Stage figures
 -------------
@@ -65,18 +67,32 @@ Setup at SS, hold at FF, from each stage's report in
      - r28: +6.4 and -58.2; 0 routing violations
    * - ECO
      - 524
-     - not timed after its repairs
+     - not timed after its repairs (the ECO's route gives the figure)
      - 354 hold buffers for 352 endpoints; slew misses 1 to 0
+     - 393 cells new or resized
      -
-     -
-     -
+     - r28: 396 cells
    * - ECO route
-     - killed after about 25 minutes with the lock; rerun not ended
-     -
-     -
-     -
-     -
-     -
+     - first try killed after 25 minutes; the rerun 3,068 (lock to end, no wait)
+     - +18.2 (extracted)
+     - +6.9
+     - 59,896
+     - 2.3%
+     - r28: +8.6 and +6.9
+   * - Vt swap
+     - 53
+     - +18.2: no cell swapped
+     - +6.9
+     - 59,896
+     - 2.3%
+     - r28: no cell swapped
+   * - Final, GDS
+     - 209
+     - +18.2
+     - +6.9
+     - 59,896
+     - 2.3% (1,368 cells)
+     - r28: +8.6 and +6.9, 1.6%
 
 The ECO route
 -------------
@@ -94,7 +110,23 @@ the same ``make signoff GRADE=1150 HANDOFF_RUN=r31
 SIGNOFF_ARGS=--record`` was started again in the same clone. Every stage
 checks its inputs by content, so it resumed at the ECO route, whose inputs
 (the ECO's database and the flow's files) were unchanged.
-ECO_ROUTE_R31
+The rerun took the lock at 12:47 and ended at 13:38 (3,068 s) with 0
+routing violations, and the Vt swap, final and GDS stages and the hand-off
+views followed.
+
+On that final database (``6_final.odb`` and ``6_final.spef``) the own
+``scripts/clock_report.tcl``, run by hand with the grade's settings, reads
+the worst port register at +27.0 ps from the mean at SS and +22.0 ps at FF
+(``u_refill_path.plane[2]``, against the 30 ps bound; run r28 read 22.4
+and 17.7 ps on the same register). At the tree stage that register was
+within 15 ps of the mean, since the tree stage lists only
+``u_east_wing.g_bank[0].command_data[30]`` (+23.4 ps by the own script's
+timing) and ``u_refill_path.head_gate_open`` (+15.4 ps) above 15 ps, so
+routing moved it by more than 12 ps against the mean: the tree stage's
+15 ps bound leaves less room than this run used.
+
+Sign-off had not ended when this record was committed, and the own checks
+and ``--release`` had not run.
 
 Since the rerun did not end, the 1.15 GHz grade has no signed database
 from commit 21b35b7. Release 1.1's run r28 remains that grade's signed

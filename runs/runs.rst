@@ -311,10 +311,10 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
    * - r31_grade_1150
      - 21b35b7: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``
      - 10
-     - ECO route: killed for memory beside run r30's sign-off; the same ``make`` resumed at that stage and had not ended when this row was written (run r31's record)
-     - +19.1 after the detailed route (extracted)
-     - 0 after the detailed route
-     - -56.3 after the detailed route (the ECO repairs it)
-     - 0 (detailed route)
+     - final database and hand-off views: the ECO route was killed for memory beside run r30's sign-off, and the same ``make`` resumed at that stage; its ``signoff run`` had not ended when this row was written (run r31's record)
+     - +18.2 final, no Vt swap needed
+     - 0 final
+     - +6.9 final
+     - 0 (detailed route and ECO route)
      - not run
-     - 8,829 after global route
+     - 8,870 final
