@@ -9,9 +9,9 @@ the same commit)::
 
 with the detailed routes on the same lock as run r30's (run r30's record).
 The run has not signed off: its ECO route was killed for memory, the same
-``make`` resumed at that stage and reached the final database and the
-hand-off views, and its ``signoff run`` had not ended when this record was
-committed.
+``make`` resumed at that stage and reached the final database, and it was
+still writing the hand-off views (the netlist bench), before ``signoff
+run``, when this record was committed.
 
 Stage figures
 -------------
@@ -125,8 +125,8 @@ timing) and ``u_refill_path.head_gate_open`` (+15.4 ps) above 15 ps, so
 routing moved it by more than 12 ps against the mean: the tree stage's
 15 ps bound leaves less room than this run used.
 
-Sign-off had not ended when this record was committed, and the own checks
-and ``--release`` had not run.
+``signoff run``, the own checks and ``--release`` had not run when this
+record was committed.
 
 Since the rerun did not end, the 1.15 GHz grade has no signed database
 from commit 21b35b7. Release 1.1's run r28 remains that grade's signed

@@ -311,7 +311,7 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
    * - r31_grade_1150
      - 21b35b7: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``
      - 10
-     - final database and hand-off views: the ECO route was killed for memory beside run r30's sign-off, and the same ``make`` resumed at that stage; its ``signoff run`` had not ended when this row was written (run r31's record)
+     - final database: the ECO route was killed for memory beside run r30's sign-off, and the same ``make`` resumed at that stage; it was writing the hand-off views, before ``signoff run``, when this row was written (run r31's record)
      - +18.2 final, no Vt swap needed
      - 0 final
      - +6.9 final
