@@ -308,13 +308,13 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0 (detailed route)
      - 0 beyond a stock block's markers (61,304)
      - 8,687 final
-   * - r31_grade_1150
-     - 21b35b7: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``
+   * - r31_grade_1150 (release 1.2)
+     - 21b35b7: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``, run three times in the same clone (the ECO route killed for memory beside run r30's sign-off; a machine stop during the hand-off views), each time resuming at the first stage whose output was missing
      - 10
-     - final database: the ECO route was killed for memory beside run r30's sign-off, and the same ``make`` resumed at that stage; it was writing the hand-off views, before ``signoff run``, when this row was written (run r31's record)
-     - +18.2 final, no Vt swap needed
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's own rows, now committed); every own check passes (``make clock_report``: worst port register 27.0 ps from the mean at SS, bound 30)
+     - +18.2 final, no Vt swap needed (sign-off: +18.2 func SS)
      - 0 final
-     - +6.9 final
+     - +6.9 final (sign-off: +6.9 at FF, +12.4 at TT, +20.5 at SS)
      - 0 (detailed route and ECO route)
-     - not run
+     - 0 beyond a stock block's markers (60,832)
      - 8,870 final
