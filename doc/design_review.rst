@@ -133,7 +133,7 @@ run or flow run that covers the finding.
      - The committed pictures were 480 pixels wide and showed neither the keep-out nor the clock tree.
      - low
      - ``make picture``, ``clock_picture``, ``congestion_picture`` and ``route_picture`` draw 2,000 pixels across, with the banks labelled and the keep-out outlined, and the clock tree with root buffers, clock buffers and gates marked.
-     - First drawn from run r14 (placement, tree, and a global route of r14's tree database). The committed pictures ``runs/place.png``, ``place_full.png``, ``clock_tree.png``, ``congestion.png``, ``route.png`` and ``route_full.png`` now come from run r30 (release 1.2, 1.06 GHz), and ``runs/1150/`` from run r31 (release 1.2, 1.15 GHz)
+     - First drawn from run r14 (placement, tree, and a global route of r14's tree database). The committed pictures ``runs/place.png``, ``place_full.png``, ``clock_tree.png``, ``congestion.png``, ``route.png`` and ``route_full.png`` now come from run r30 (release 1.2, 1.06 GHz), and ``runs/1150/`` from run r32 (release 1.2, 1.15 GHz)
    * - F7
      - A clock buffer that the tree stage's slew repair put at the centre of one driver's slow sinks drove 14 registers beside it and one 125 um away (run r15: 145.7 ps of sink slew at the slow corner on the global route estimate, with no stronger driver to help). The gate copy above it holds registers of two clusters of the drain path, since ``split_clock_gates`` cuts a gate's registers into groups of equal size.
      - medium
@@ -163,7 +163,7 @@ run or flow run that covers the finding.
      - The tree builder balances all registers alike and knows nothing of the ports. In runs r27 and r29 (1.06 GHz) the port register ``last_sent`` hung on a leaf buffer at the far end of a ``BUFx24`` that drives 23 leaf buffers over 92 um beside the monitor keep-out; the tree stage read it 22.9 ps after the mean register arrival at SS, and the extracted route 30.2 and 31.2 ps, over the project's own 30 ps bound (sign-off's limit, 47.15 ps, passed).
      - low
      - Once the tree is timed, a port register of ``clk`` more than 15 ps from the mean moves to a leaf net of the same gate, or of the free-running tree, within 25 um whose registers see the clock near the mean (``balance_port_registers`` in ``flow/clock.tcl``, commit 21b35b7).
-     - Tree stage on r29's placement (``last_sent`` moved from +22.3 ps; the worst port register then -20.2 ps at the tree stage); run r30's detailed route extraction (worst port register -18.1 ps at SS, ``drain_tdata[32]``). Run r30's sign-off (1.06 GHz, commit 21b35b7, ``SIGNOFF PASS``): port skew 17.4 ps at SS on ``drain_tdata[32]``, early, and ``make clock_report`` passes (17.4 and 11.6 ps at SS and FF). Run r31 (1.15 GHz, same commit) moved no register at its tree stage (worst +21.5 ps, no leaf of its gate within 25 um nearer the mean); on its final extraction the own script reads +27.0 ps at SS on ``u_refill_path.plane[2]``, which was within 15 ps at the tree stage, so the bound's room for routing is thin. Run r31's sign-off (1.15 GHz, ``SIGNOFF PASS``): port skew 27.0 ps at SS on that register, late, against 43.5 ps, and ``make clock_report`` passes (27.0 and 22.0 ps at SS and FF, bound 30)
+     - Tree stage on r29's placement (``last_sent`` moved from +22.3 ps; the worst port register then -20.2 ps at the tree stage); run r30's detailed route extraction (worst port register -18.1 ps at SS, ``drain_tdata[32]``). Run r30's sign-off (1.06 GHz, commit 21b35b7, ``SIGNOFF PASS``): port skew 17.4 ps at SS on ``drain_tdata[32]``, early, and ``make clock_report`` passes (17.4 and 11.6 ps at SS and FF). Run r31 (1.15 GHz, same commit) moved no register at its tree stage (worst +21.5 ps, no leaf of its gate within 25 um nearer the mean); on its final extraction the own script reads +27.0 ps at SS on ``u_refill_path.plane[2]``, which was within 15 ps at the tree stage, so the bound's room for routing is thin. Run r31's sign-off (1.15 GHz, ``SIGNOFF PASS``): port skew 27.0 ps at SS on that register, late, against 43.5 ps, and ``make clock_report`` passes (27.0 and 22.0 ps at SS and FF, bound 30). Run r32 (1.15 GHz, same commit, the same tree report; release 1.2): 22.4 ps at SS on the same register, and ``make clock_report`` passes (22.4 and 17.7 ps)
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium
@@ -178,7 +178,7 @@ run or flow run that covers the finding.
      - Hold at FF signed at +0.2 ps on the scan path ``u_drain_path.g_narrow[3].u_west_narrow.sign`` to ``exponent[6]``, which the ECO had judged at +11.4 ps on the clock nets' extraction from before ``move_far_clock_sinks`` moved their far registers (F9). The release figure was therefore not the margin that the flow meant to leave.
      - medium
      - The global route stage moves far registers before the detailed route, so the route and its extraction draw the moved clock nets. The ECO keeps the move as a guard and times any net it still changes on a placement estimate.
-     - Run r20 on r17's route (the ECO reads the path at -0.2 ps and repairs it to +33.2 ps). In run r23 the detailed route's extraction showed the moved registers' hold misses (-56.3 ps at FF), and after the ECO's whole route hold read +7.2 ps. No sign-off figure yet: r23 stopped at the Vt swap (its record), and r24 had not reached sign-off. Sign-off on the whole runs: hold +3.6 ps at FF in run r27 (1.06 GHz) and +6.9 ps in run r26 (1.15 GHz); in release 1.1, +6.5 ps in run r29 (1.06 GHz) and +6.9 ps in run r28 (1.15 GHz); in release 1.2, +6.7 ps in run r30 (1.06 GHz) and +6.9 ps in run r31 (1.15 GHz).
+     - Run r20 on r17's route (the ECO reads the path at -0.2 ps and repairs it to +33.2 ps). In run r23 the detailed route's extraction showed the moved registers' hold misses (-56.3 ps at FF), and after the ECO's whole route hold read +7.2 ps. No sign-off figure yet: r23 stopped at the Vt swap (its record), and r24 had not reached sign-off. Sign-off on the whole runs: hold +3.6 ps at FF in run r27 (1.06 GHz) and +6.9 ps in run r26 (1.15 GHz); in release 1.1, +6.5 ps in run r29 (1.06 GHz) and +6.9 ps in run r28 (1.15 GHz); in release 1.2, +6.7 ps in run r30 (1.06 GHz) and +6.9 ps in runs r31 and r32 (1.15 GHz).
    * - G3
      - The placement and tree stages timed the block on the platform's average wire (32.3 ohm/um), which read long signal nets 20 to 27% fast. In run r17 the tree stage read +2.5 ps and the global route stage then repaired 1,662 endpoints for 67 minutes, so an idea could not be judged before global route.
      - medium
@@ -193,4 +193,4 @@ run or flow run that covers the finding.
      - The worst signal slew signed at 311.9 ps against the 320 ps limit at SS, on ``u_east_wing.fresh_data[50]`` (an INVx1 driving six loads about 100 um away). The ECO had repaired slew to 10% inside the limit on the detailed route's extraction, where this net read 277.4 ps, and its whole route then drew the net with 16% more wire.
      - low
      - The ECO repairs slew and capacitance to 20% inside the limits in both grades (``flow/grades.tcl``), which covers a reroute of that size.
-     - Run r19 (the net's slew on each extraction of r17). In run r23 the ECO found 1 slew miss and left none; sign-off read the worst signal slew at 261.1 ps at SS in run r27 and 259.9 ps in run r26, and in release 1.1 at 262.0 ps in run r29 and 257.8 ps in run r28, and in release 1.2 at 260.2 ps in run r30 and 259.9 ps in run r31 (limit 320)
+     - Run r19 (the net's slew on each extraction of r17). In run r23 the ECO found 1 slew miss and left none; sign-off read the worst signal slew at 261.1 ps at SS in run r27 and 259.9 ps in run r26, and in release 1.1 at 262.0 ps in run r29 and 257.8 ps in run r28, and in release 1.2 at 260.2 ps in run r30 and 259.9 and 257.8 ps in runs r31 and r32 (limit 320)

@@ -161,8 +161,10 @@ build/signoff_release/window_buffer_1150``, ran from 14:36 to 15:03 and
 ended ``SIGNOFF PASS window_buffer_1150: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults``. Its record check compared 20 figures
 with the rows that the run's own ``--record`` had written into the clone's
-``runs/signoff.csv``; those 1.15 GHz rows are now committed. The
-1.06 GHz rows stay run r30's.
+``runs/signoff.csv``. Those 1.15 GHz rows were committed with this
+record, and then replaced by run r32's (equal to run r28's), since run
+r32, an uninterrupted run of the same commit, is release 1.2's database
+of the grade (run r32's record).
 
 Sign-off's figures, against run r28 (release 1.1, commit feed2ff):
 
@@ -221,9 +223,11 @@ global route stage's repair, which began at +2.3 ps where r28's began at
 Pictures
 --------
 
-``runs/1150/place.png``, ``place_full.png``, ``clock_tree.png``,
-``congestion.png``, ``route.png`` and ``route_full.png`` come from this
-run's placement, tree, global route and final databases, drawn by
+The pictures of this run's placement, tree, global route and final
+databases were drawn for ``runs/1150/`` (``place.png``, ``place_full.png``,
+``clock_tree.png``, ``congestion.png``, ``route.png`` and
+``route_full.png``) and committed with this record, then replaced by run
+r32's. They were drawn by
 ``flow/picture.tcl``, ``flow/clock_picture.tcl`` and
 ``flow/congestion_picture.tcl`` with the grade's settings, run by hand in
 the run's clone with the output outside ``build/``, and reduced by

@@ -308,7 +308,7 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0 (detailed route)
      - 0 beyond a stock block's markers (61,304)
      - 8,687 final
-   * - r31_grade_1150 (release 1.2)
+   * - r31_grade_1150
      - 21b35b7: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``, run three times in the same clone (the ECO route killed for memory beside run r30's sign-off; a machine stop during the hand-off views), each time resuming at the first stage whose output was missing
      - 10
      - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's own rows, now committed); every own check passes (``make clock_report``: worst port register 27.0 ps from the mean at SS, bound 30)
@@ -317,4 +317,14 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - +6.9 final (sign-off: +6.9 at FF, +12.4 at TT, +20.5 at SS)
      - 0 (detailed route and ECO route)
      - 0 beyond a stock block's markers (60,832)
+     - 8,870 final
+   * - r32_grade_1150 (release 1.2)
+     - 21b35b7: ``make signoff GRADE=1150`` from a fresh clone with an empty ``build/``, one uninterrupted run
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass; every own check passes (``make clock_report``: worst port register 22.4 ps from the mean at SS, bound 30); every stage report and sign-off figure equals run r28's
+     - +8.6 final, no Vt swap needed (sign-off: +8.6 func SS)
+     - 0 final
+     - +6.9 final (sign-off: +6.9 at FF, +12.9 at TT, +22.5 at SS)
+     - 0 (detailed route and ECO route)
+     - 0 beyond a stock block's markers (60,539)
      - 8,870 final

@@ -22,16 +22,16 @@ window_buffer_1150,bench_tile_cycles,128
 window_buffer_1150,bench_tile_end_ns,3547
 window_buffer_1150,bench_tile_start_ns,2656
 window_buffer_1150,bench_writeback_latency_cycles,4
-window_buffer_1150,cell_area_um2,8870.44
+window_buffer_1150,cell_area_um2,8869.76
 window_buffer_1150,core_area_um2,45349.6
 window_buffer_1150,die_area_um2,47215.9
 window_buffer_1150,excepted_endpoints,320
 window_buffer_1150,exceptions,14
-window_buffer_1150,hold_slack_ns,0.006903
+window_buffer_1150,hold_slack_ns,0.006878
 window_buffer_1150,max_delays_ns,0.87
 window_buffer_1150,period_ns,0.87
-window_buffer_1150,power_mw,92.4928
-window_buffer_1150,setup_slack_ns,0.018168
+window_buffer_1150,power_mw,92.4724
+window_buffer_1150,setup_slack_ns,0.008639
 window_buffer_1150,synth_cells,48560
 window_buffer_1150,timed_endpoints,45224
-window_buffer_1150,wire_length_um,640509
+window_buffer_1150,wire_length_um,640384
