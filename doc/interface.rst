@@ -280,8 +280,22 @@ the status, the words taken for that plane are discarded, and the next packet
 refills the same plane. A short packet (``refill_tlast`` before beat
 ``ROWS - 1``) ends at its ``refill_tlast``. In a long one, beat
 ``ROWS - 1`` has no ``refill_tlast``, and every beat up to and including the
-next ``refill_tlast`` is taken and discarded. This also handles a packet cut
-by a core reset: its remaining beats arrive as a short packet.
+next ``refill_tlast`` is taken and discarded.
+
+A core reset alone leaves the DMA running, and AXI4-Stream obliges it to
+finish the packet on the bus. A refill packet is open at a core reset if one
+of its beats has been taken and its last beat has not when the reset
+arrives, or if one of its beats is offered (``refill_tvalid`` high) in a
+cycle of the reset. After the reset, the DMA sends the rest of that packet,
+up to and including its beat with ``refill_tlast``, and then the next
+sweep's planes; it sends no other packet of the stopped sweep. The block
+takes the rest of the open packet once the next sweep has started, like any
+beat, and discards it: none of its beats enters a plane, and it does not set
+``FRAME_ERROR``. The next packet is plane 0 of that sweep. A reset of both
+domains together (``rst_n`` and ``ring_rst_n`` low at once, as at power-up,
+see `Resets`_) closes any open packet, since the DMA is reset with them.
+After such a reset, or a core reset with no refill packet open, the next
+sweep frames its first packet as plane 0.
 
 Drain
 -----
@@ -300,7 +314,9 @@ word a cycle. The plan's pipeline section gives the cycles in between.
 
 A core reset cuts a drain packet that has begun: ``drain_tvalid`` falls in the
 reset and the rest of the packet is never sent. ``DRAIN_CUT`` in the status
-records it.
+records it. A packet has begun once one of its beats has been taken. A beat
+that is only offered does not begin it. ``DRAIN_CUT`` then means that the DMA
+holds part of a packet.
 
 Configuration ring
 ------------------

@@ -120,9 +120,12 @@ foreach wing {west east} {
 }
 set ten_banks [expr {[llength [dict get $wings west]] == 5}]
 
-# Monitor keep-out, 20 x 20 um, one third of the width from the west edge at mid-height
-set keepout_x [expr {[lindex $core_x 0] + $width / 3 - 10}]
-set keepout_y [expr {[lindex $core_y 0] + $height / 2 - 10}]
+# Monitor keep-out, 20 x 20 um, centred one third of the block's width from its west edge, at
+# mid-height. The block's edges are the die outline, which lies $margin outside the core.
+set die_width [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+set keepout_x [expr {$die_width / 3 - 10}]
+set keepout_y [expr {$die_height / 2 - 10}]
 set keepout [lmap value [list $keepout_x $keepout_y [expr {$keepout_x + 20}] [expr {$keepout_y + 20}]] { expr {round($value * $dbu)} }]
 odb::dbBlockage_create $block {*}$keepout
 set tech [[ord::get_db] getTech]

@@ -285,7 +285,10 @@ module drain_path (
   assign drain_tlast = output_last;
   assign transfer = drain_tvalid & drain_tready;
 
-  // Packet state for the sequencer
+  // Packet state for the sequencer: mid_packet is set from the transfer of a
+  // beat without drain_tlast to the transfer of the beat with it. A beat that
+  // is only offered, or that waits in the output stage, has not begun its
+  // packet, so packet_open follows the transfers alone.
   always_ff @(posedge clk) begin
     if (reset) begin
       last_sent <= 1'b0;
@@ -298,7 +301,7 @@ module drain_path (
     end
   end
 
-  assign packet_open = output_valid | mid_packet;
+  assign packet_open = mid_packet;
 
   // Reserve only a free place
   always @(posedge clk) begin

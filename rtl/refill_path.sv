@@ -9,6 +9,7 @@ module refill_path
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic ring_reset_seen,
   input  logic scan_enable,
   input  logic [255:0] refill_tdata,
   input  logic refill_tvalid,
@@ -46,6 +47,7 @@ module refill_path
   logic [7:0] plane_next;
   logic [3:0] position_next;
   logic discarding_next;
+  logic packet_open;
 
   logic [8:0] plane_limit;
   logic current_open;
@@ -121,11 +123,35 @@ module refill_path
     end
   end
 
+  // Packet state at the pins, kept through a core reset, which leaves the
+  // DMA running. A packet is open from the transfer of a beat without
+  // refill_tlast to the transfer of the beat with it. A beat offered while
+  // the core is in reset opens its packet too, since the DMA must go on
+  // offering it and send the rest of its packet. A sweep that starts with a
+  // packet open takes the rest of that packet up to its refill_tlast and
+  // discards it, so no beat meant for a stopped sweep enters a plane. A
+  // normal sweep ends with no packet open, since it takes every plane whole.
+  // The register has no reset of its own: a core reset while the ring's
+  // reset is seen, as in the power-up reset of both domains, clears it.
   always_ff @(posedge clk) begin
-    if (reset || sweep_start) begin
+    if (reset && ring_reset_seen) begin
+      packet_open <= 1'b0;
+    end else if (reset) begin
+      packet_open <= packet_open | refill_tvalid;
+    end else if (accepted) begin
+      packet_open <= ~refill_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       plane <= 8'd0;
       position <= 4'd0;
       discarding <= 1'b0;
+    end else if (sweep_start) begin
+      plane <= 8'd0;
+      position <= 4'd0;
+      discarding <= packet_open;
     end else begin
       plane <= plane_next;
       position <= position_next;

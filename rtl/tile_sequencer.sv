@@ -174,6 +174,9 @@ module tile_sequencer
 
   // Keep DRAIN_CUT through the reset that sets it. The first reset cycle still
   // sees the open packet, because the drain path clears it at that cycle's end.
+  // A packet is open once one of its beats has been taken at the port and
+  // until its last beat has been, so DRAIN_CUT means that the DMA holds part
+  // of a packet.
   always_ff @(posedge clk) begin
     if (reset && packet_open) begin
       drain_cut_seen <= 1'b1;

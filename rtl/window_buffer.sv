@@ -55,6 +55,16 @@ module window_buffer
     .reset(ring_reset)
   );
 
+  // Tell the refill framing that a reset of the core is also a reset of the
+  // ring, as at power-up, so that it forgets a refill packet open at the pins.
+  logic ring_reset_seen;
+
+  synchronizer u_ring_reset_sync (
+    .clk(clk),
+    .data_in(ring_reset),
+    .data_out(ring_reset_seen)
+  );
+
   // Cross to the configuration ring
   logic commit_request;
   logic [CONFIG_BITS-1:0] commit_config;
@@ -283,6 +293,7 @@ module window_buffer
   ) u_refill_path (
     .clk(clk),
     .reset(reset),
+    .ring_reset_seen(ring_reset_seen),
     .scan_enable(scan_enable),
     .refill_tdata(refill_tdata),
     .refill_tvalid(refill_tvalid),

@@ -273,8 +273,10 @@ if {$banks == 10} {
 result north_pair [expr {[llength $pair_faults] == 0}] "[dict size $north_pair] SRAMs, [llength $pair_faults] faults [lrange $pair_faults 0 3]"
 
 # Monitor keep-out
-set keepout_x [expr {[microns [$core xMin]] + $core_width / 3}]
-set keepout_y [expr {[microns [$core yMin]] + $core_height / 2}]
+# The target is taken from the die outline: the requirements place the keep-out's centre one third
+# of the block's width from its west edge, at mid-height.
+set keepout_x [expr {[microns [$die xMin]] + [microns [$die dx]] / 3}]
+set keepout_y [expr {[microns [$die yMin]] + [microns [$die dy]] / 2}]
 set found {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -288,7 +290,7 @@ if {[llength $found] == 1} {
   set center_x [microns [expr {($x1 + $x2) / 2.0}]]
   set center_y [microns [expr {($y1 + $y2) / 2.0}]]
   result keepout_place [expr {abs([microns [expr {$x2 - $x1}]] - 20) < 0.01 && abs([microns [expr {$y2 - $y1}]] - 20) < 0.01 &&
-    abs($center_x - $keepout_x) < 0.5 && abs($center_y - $keepout_y) < 0.5}] \
+    abs($center_x - $keepout_x) < 0.01 && abs($center_y - $keepout_y) < 0.01}] \
     [format "%.3f x %.3f um centered at (%.3f, %.3f), target 20 x 20 at (%.3f, %.3f)" \
       [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]] $center_x $center_y $keepout_x $keepout_y]
   set intruders {}

@@ -5,8 +5,8 @@ import hashlib
 import re
 import sys
 
-# Keep-out of the frozen floorplan (Window buffer plan, Floorplan), um from the die origin
-KEEPOUT = "x 69.920 to 89.920, y 89.360 to 109.360"
+# Keep-out of the floorplan (Window buffer plan, Floorplan): centred one third of the 237.60 um width from the west edge, at mid-height; um from the die origin
+KEEPOUT = "x 69.200 to 89.200, y 89.360 to 109.360"
 CHAINS = 16
 FIGURES = ("tile_cycles", "tap_latency_cycles", "writeback_latency_cycles")
 
@@ -88,7 +88,7 @@ result("bench_verdict", verdict is not None and verdict.group(1) == "PASS", f"ve
 
 # Keep-out report: the planned place, clear of cells and of M1 to M4 supply shapes
 keepout = read(f"{views}/window_buffer_keepout.txt")
-result("keepout_place", f"keep-out {KEEPOUT} um" in keepout, "at the planned place" if f"keep-out {KEEPOUT} um" in keepout else "not at x 69.92 to 89.92, y 89.36 to 109.36")
+result("keepout_place", f"keep-out {KEEPOUT} um" in keepout, "at the planned place" if f"keep-out {KEEPOUT} um" in keepout else "not at x 69.20 to 89.20, y 89.36 to 109.36")
 result("keepout_clear", "cells inside 0\n" in keepout and "supply shapes inside on M1 to M4 0\n" in keepout, "no cells and no M1 to M4 supply shapes inside")
 
 if failures:

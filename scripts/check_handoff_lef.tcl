@@ -23,7 +23,7 @@ foreach file [list $lef_file $netlist_file] {
 # Die and keep-out of the frozen floorplan (Window buffer plan, Floorplan and RTL freeze), um from the die origin
 set die_width 237.60
 set die_height 198.72
-set keepout {69.92 89.36 89.92 109.36}
+set keepout {69.20 89.36 89.20 109.36}
 
 # Read the platform's technology and the abstract into a fresh database
 set tech_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef

@@ -65,6 +65,12 @@ from = ["status_transfer"]
 to = ["u_ring_node.u_config_registers.status_copy"]
 reason = "the status transfer register holds still while its request is high and is copied only under the synchronized request"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_reset"]
+to = ["u_ring_reset_sync.metastable"]
+reason = "the ring's synchronized reset level, into a two-flop synchronizer of clk, so that the refill framing forgets an open packet in a reset of both domains"
+
 # Resets, asynchronous at the pins
 [[crossing]]
 scheme = "reset"
