@@ -199,9 +199,9 @@ edge and drain pins east of them.
 Monitor keep-out
 ----------------
 
-A region of 20 x 20 um at x 69.92 to 89.92, y 89.36 to 109.36 is kept for
-the chip's process and thermal monitor, one third of the width from the west
-edge at mid-height. The block has no cells there and no shapes at all on M1
+A region of 20 x 20 um at x 69.20 to 89.20, y 89.36 to 109.36 is kept for
+the chip's process and thermal monitor, centred one third of the block's
+width from its west edge, at mid-height. The block has no cells there and no shapes at all on M1
 to M4, power included. Its rows are cut around the region, and the abstract
 leaves M1 to M4 open over it.
 
@@ -217,9 +217,9 @@ apart.
    * - Net
      - M5 strap across the keep-out (x, um)
    * - VSS
-     - 73.300 to 73.420, 78.700 to 78.820, 84.100 to 84.220, 89.500 to 89.620
+     - 73.300 to 73.420, 78.700 to 78.820, 84.100 to 84.220
    * - VDD
-     - 73.492 to 73.612, 78.892 to 79.012, 84.292 to 84.412, 89.692 to 89.812
+     - 73.492 to 73.612, 78.892 to 79.012, 84.292 to 84.412
 
 These straps come from ``flow/pdn.tcl`` on the frozen outline.
 ``window_buffer_keepout.txt`` lists every strap over the region from the
@@ -403,7 +403,7 @@ Open items
 
 * The monitor's signals have no route out of the keep-out in the abstract.
   The chip and the block must agree on one, for example pins of the block
-  that feed through to the west edge, 69.92 um away, or an opening in the
+  that feed through to the west edge, 69.20 um away, or an opening in the
   block's M5 to M7 obstructions.
 * The split of the 3% drop budget between the block and the chip is still to
   be agreed.

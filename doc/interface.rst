@@ -245,23 +245,28 @@ the ports, because a grant is internal.
      - 5
    * - Write-back readability ``L_wb``
      - a write-back at the pins
-     - the first grant of a bundle that reads it
+     - the first cycle in which a bundle that reads it can be granted
      - 3, or 4 when the write-back waited one cycle for a bundle
 
 What you can measure at the ports is their sum. A bundle that waits for a
-write-back (for example every bundle of levels 2 and higher in a sweep with
-``ROWS = 1``) appears at the tap pins ``L_wb + L_tap`` cycles after that
-write-back, that is 8 or 9 cycles. The shortest readability is 3 cycles by
+write-back appears at the tap pins ``L_wb + L_tap`` cycles after it, that is
+8 or 9 cycles, unless a write-back that waited a cycle takes one of its
+banks first. It then comes later. The shortest readability is 3 cycles by
 construction, so a testbench takes the tap latency as the shortest such
 distance less 3, and the readability as the longest such distance less the
-tap latency. The requirements bound them at 6 and 4 cycles.
+tap latency, in sweeps where no bundle that waits for a write-back is held
+back by another write-back. The project's testbench measures them in two
+sweeps of 4 tiles with ``STEPS = 4``, ``STRIDE = 3``, ``OFFSET = 0`` and
+``ROUND_TRIP = 12``, one with ``ROWS = 1`` and one with ``ROWS = 2``. In
+both, every bundle of levels 2 and higher waits for its write-back, and in
+the second some write-backs wait a cycle for a bundle. The requirements
+bound the two latencies at 6 and 4 cycles.
 
 Refill
 ------
 
-``refill_tready`` comes from a register and is low while the core is in reset
-and in the cycle in which the reset arrives. It is high only while a sweep
-runs, the packet being received is for a plane below ``TILES``, and the
+``refill_tready`` comes from a register. Outside a core reset it is high
+only while a sweep runs, the packet being received is for a plane below ``TILES``, and the
 refill buffer has room. Planes 0 and 1 are taken at once, and plane ``m``
 from 2 on only once tile ``m - 2`` has issued its first bundle, so that refill
 never overwrites a halo word that is still to be read. At the ports, the
@@ -350,12 +355,12 @@ here. A frame has at least four bytes:
      -
      - Passed on unchanged
 
-A frame shorter than four bytes changes nothing in the node. A served write
+A frame shorter than four bytes changes nothing in the node. Its bytes are
+passed on as in a longer frame. A served write
 takes effect at the end of byte 3's cycle, so a read in the next frame returns
 the new value.
 
-While the ring node is in reset, ``ring_out_frame`` is low and input is
-ignored. After that the node ignores and passes on nothing until it has seen
+After a ring reset (see `Resets`_) the node ignores and passes on nothing until it has seen
 ``ring_in_frame`` low, so the tail of a frame that was cut by the reset is
 dropped. The frame signal is sampled in the reset too, so a frame that starts
 in the first cycle after the reset is served if the frame signal was low in
@@ -443,8 +448,11 @@ The reset values of ``STRIDE`` and ``OFFSET`` are the skews for the reset
 round trip of 12 cycles, from the table in the plan's section on the bank
 schedule. Software should set them from that table for other round trips.
 
-``STATUS`` bits, all set in the core and copied to the ring domain some
-cycles later:
+Levels 0 to ``STEPS`` must use separate rows, ``BASEk`` to
+``BASEk + 2 * ROWS - 1``. Where two overlap, the sweep still ends, but its
+points are undefined.
+
+``STATUS`` bits, all set in the core:
 
 .. list-table::
    :header-rows: 1
@@ -477,6 +485,11 @@ reset that sets it, and is undefined from power-up until the first commit is
 taken. The ring's copy reads 0 after a ring reset until the next copy
 arrives.
 
+The core's bits follow a port event within 4 cycles. Outside a core reset
+and the 64 cycles after it, a ``STATUS`` read shows the core's bits as they
+stood at some time in the 12 ``ring_clk`` cycles before the read, and never
+an earlier time than a previous read showed.
+
 Commit and sweep
 ----------------
 
@@ -488,12 +501,14 @@ changes under a live request.
 
 The core takes a commit when no sweep is running. It then clears the status
 bits above, copies the configuration into its working snapshot and starts a
-sweep. A sweep ends when its last drain beat has left the drain port. A
-commit written while a sweep runs therefore waits, and register writes while
+sweep. The take cannot be seen at the ports, but ``refill_tready`` first
+rises 4 cycles after the core takes a commit, and ``COMMIT_BUSY`` reads 0
+at most 6 ``ring_clk`` cycles after that. A sweep ends when its last drain
+beat has left the drain port. A commit written while a sweep runs therefore waits, and register writes while
 a sweep runs change only the ring's registers, never the running sweep.
 
-A commit still pending when a core reset ends is taken 64 core cycles after
-the reset, so that a request level that was already stale when the reset came
+A commit still pending when a core reset ends is taken in cycle 64 after the
+reset, counting the first cycle after it as cycle 0, so that a request level that was already stale when the reset came
 has time to fall. The core's acknowledge keeps its level through a core
 reset, so a commit that the core took before the reset is never taken again.
 A ring reset in mid-handshake either lets the core
@@ -505,16 +520,23 @@ Resets
 ------
 
 Each reset pin is asynchronous at the pin and acts through its own
-synchronizer, so a clock must run while its reset is low. The core leaves
+synchronizer, so a clock must run while its reset is low. The core enters
 reset at the second rising edge of ``clk`` after ``rst_n`` falls, and leaves
-it at the second rising edge after ``rst_n`` rises. The ring node does the
-same on ``ring_clk`` with ``ring_rst_n``. The first cycle after reset is the
-one that follows the edge at which the reset ends. A reset pulse shorter than
-a clock period may be missed.
+it at the second rising edge after ``rst_n`` rises. From the cycle after the
+edge at which it enters reset, ``refill_tready``, ``tap_valid`` and
+``drain_tvalid`` are low and write-backs are dropped. The ring node enters
+and leaves reset in the same way on ``ring_clk`` with ``ring_rst_n``, and
+from the cycle after the edge at which it enters reset, ``ring_out_frame``
+is low and ring input is ignored. The first cycle after reset is the one
+that follows the edge at which the reset ends. A reset pulse shorter than a
+clock period may be missed.
 
-A core reset stops the sweep. While it lasts, ``refill_tready``,
-``tap_valid`` and ``drain_tvalid`` are low and write-backs are dropped. The
-snapshot returns to the reset values of the registers, and ``CORE_RESET`` is
+At power-up, hold ``rst_n`` and ``ring_rst_n`` low together for at least
+three ``ring_clk`` cycles. The core then sees the ring's reset while it is
+in reset itself, and closes any refill packet that it had recorded as open
+(see `Refill`_).
+
+A core reset stops the sweep. The snapshot returns to the reset values of the registers, and ``CORE_RESET`` is
 set. The window's SRAM contents are left as they were, but no later sweep
 reads a word that it has not written. Write-backs that arrive after the reset
 for bundles sent before it are dropped and set ``WB_ERROR``. After a core

@@ -284,6 +284,13 @@ a beat taken in cycle ``t``, number fewer than four. A beat that is copied
 into the wings in cycle ``t`` still counts in that cycle, so its place is
 offered again in cycle ``t + 2``.
 
+The framing counts the beats of each packet against ``ROWS``. Its state at
+the pins, whether a packet has a beat taken and its last beat still to come
+or had a beat offered during a core reset, is kept in ``packet_open``, which
+a core reset alone leaves as it is. A sweep that starts with it set discards
+beats up to the next ``refill_tlast`` before it frames plane 0, since the
+DMA must finish that packet.
+
 A drain beat is complete once its last word is in its FIFO place (G+6 in the
 table, for the beat's last grant). From the next cycle on it moves into the
 two-beat output stage in the first cycle in which the stage held at most one
@@ -385,7 +392,11 @@ must therefore run while its reset is asserted.
 
 Two four-phase handshakes cross between the clocks, the commit from the ring
 to the core and the status from the core to the ring. Request and acknowledge
-levels pass through two-flop synchronizers. The transfer registers that they
+levels pass through two-flop synchronizers. The ring's synchronized reset
+also reaches the core through a two-flop synchronizer (``u_ring_reset_sync``),
+which the refill framing alone reads: a core reset while the ring's reset is
+seen, as at power-up, closes the refill packet that the framing keeps open
+through a core reset. The transfer registers that they
 qualify have no reset and change only while the other side cannot sample
 them. Every crossing has ``set_max_delay -ignore_clock_latency`` of 943 ps
 with ``set_false_path -hold``, and there are no clock groups.
@@ -445,7 +456,7 @@ Routed and repaired, the final database of run r17 (release 1.0) fills
    * - Lower and upper SRAMs
      - Flush with the south edge (y 2.16) and the north edge (y 112.56), leaving 26.4 um at mid-height for the west pins, the ring node and the reset synchronizers
    * - Monitor keep-out
-     - x 69.92 to 89.92, y 89.36 to 109.36: one third of the width from the west edge at mid-height, with a hard placement blockage, routing obstructions on M1 to M4 and the rows cut around it
+     - x 69.20 to 89.20, y 89.36 to 109.36: centred one third of the die's width (237.60 um) from its west edge, at mid-height, with a hard placement blockage, routing obstructions on M1 to M4 and the rows cut around it
    * - North pins (M5)
      - Refill from the west wing to bank 8, drain from bank 9 to the east wing, so that neither bus runs over the SRAM pair
    * - South pins (M5)
@@ -453,7 +464,7 @@ Routed and repaired, the final database of run r17 (release 1.0) fills
    * - West pins
      - Clocks, resets, ring and scan
 
-The 19 um strip between the west wing's inner column and the keep-out holds
+The 18.6 um strip between the west wing's inner column and the keep-out holds
 the west wing's logic. The sequencer, the central arbiter copy and the core
 side of the crossings sit east of the keep-out, the refill and drain logic on
 either side of banks 8 and 9, and the tap assembly and write-back registers
@@ -575,8 +586,8 @@ for a grant.
      - ``skid_valid`` and the queue tail
      - logic on registers
    * - ``u_refill_path.u_skid_gate``
-     - ``store``
-     - ``refill_tvalid`` at the pin with the ready and framing registers
+     - ``ready``
+     - a register (see "Skid gate on the ready register")
    * - ``u_drain_path`` convert gates and ``g_place[*].g_slot[*].u_slot_gate``
      - words in flight and their places
      - logic on registers
