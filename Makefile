@@ -9,7 +9,7 @@ $(error no speed grade $(GRADE): flow/grades.tcl lists the grades)
 endif
 include flow/grade_$(GRADE).mk
 
-.PHONY: model bench bench-model-selftest function ci check-flow check-flow-selftest early handoff signoff own-checks
+.PHONY: model bench bench-model-selftest function ci check-flow check-flow-selftest check-floorplan-selftest early handoff signoff own-checks
 .PHONY: grade-files check-grade-files check-grade-files-selftest
 
 # Run the reference model checks, the stride table and the bench's model figures
@@ -60,6 +60,16 @@ check-flow-selftest: $(FLOW_OUT)/3_place.odb
 	grep -q 'FAIL  sdc_matches' build/selftest/check_flow.log
 	@echo "check-flow-selftest: the damaged copy failed as it should"
 
+# Show the floorplan check failing on a keep-out moved 0.72 um east
+check-floorplan-selftest: $(FLOW_OUT)/3_place.odb
+	mkdir -p build/selftest
+	CHECK_SOURCE_DB=$(FLOW_OUT)/3_place.odb CHECK_DB=build/selftest/keepout.odb \
+	  openroad -no_init -no_splash -exit tests/cases/shift_keepout.tcl > build/selftest/keepout.log 2>&1
+	! FLOW_CHECK_DB=build/selftest/keepout.odb \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl > build/selftest/check_floorplan.log 2>&1
+	grep -q 'FAIL  keepout_place' build/selftest/check_floorplan.log
+	@echo "check-floorplan-selftest: the shifted keep-out failed as it should"
+
 # Hold the placed design's constraints and taps to the limits
 early: $(FLOW_OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/3_place.odb --out build/signoff/early
@@ -96,6 +106,7 @@ ci:
 	$(MAKE) check-flow
 	$(MAKE) check-flow-selftest
 	$(MAKE) check_floorplan
+	$(MAKE) check-floorplan-selftest
 	$(MAKE) early
 
 include flow/flow.mk

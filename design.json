@@ -68,7 +68,8 @@
       "+test=wrap +ring_period_ns=10.004",
       "+test=formats",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=writeback_error"
+      "+test=writeback_error",
+      "+test=reset_cuts +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -300,7 +300,9 @@ beat, and discards it: none of its beats enters a plane, and it does not set
 domains together (``rst_n`` and ``ring_rst_n`` low at once, as at power-up,
 see `Resets`_) closes any open packet, since the DMA is reset with them.
 After such a reset, or a core reset with no refill packet open, the next
-sweep frames its first packet as plane 0.
+sweep frames its first packet as plane 0. A packet whose beat is offered
+during a core reset counts as the stopped sweep's, even if the DMA meant it
+for the next sweep, so the DMA must send that plane again after it.
 
 Drain
 -----

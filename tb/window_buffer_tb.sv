@@ -9,6 +9,7 @@ module window_buffer_tb;
   localparam int DRAIN_RANDOM = 1;
   localparam int DRAIN_LOW = 2;
   localparam int DRAIN_PLANNED = 3;
+  localparam int DRAIN_UNTIL_PLANE = 4;
 
   localparam int REFILL_BURST = 0;
   localparam int REFILL_RANDOM = 1;
@@ -100,6 +101,7 @@ module window_buffer_tb;
   int core_resets;
   int ring_resets;
   int sweeps_started_at_reset;
+  longint core_reset_start_cycle;
   longint core_reset_end_cycle;
   longint sweep_ready_cycle;
 
@@ -139,6 +141,7 @@ module window_buffer_tb;
   bit stray_writeback_request;
   bit offslot_request;
   bit first_cycle_writeback;
+  bit lanes_reset_with_core;
   longint last_error_writeback_cycle;
   int writebacks_sent;
 
@@ -147,6 +150,9 @@ module window_buffer_tb;
   packet_request_t packet_requests [$];
   bit refill_offering;
   bit refill_packet_open;
+  bit refill_cut_open;
+  int refill_cut_beats;
+  int refill_cut_packets;
   int refill_mode;
   int refill_duty;
   int refill_gap_left;
@@ -164,11 +170,13 @@ module window_buffer_tb;
   int drain_release;
   int drain_plane;
   int drain_row;
-  bit drain_offered;
+  int drain_stop_plane;
   bit drain_waiting;
   logic [255:0] drain_held_data;
   logic drain_held_last;
   int drain_beats_taken;
+  longint drain_first_cycle [int];
+  longint drain_last_cycle [int];
 
   // timing of the running sweep against the model
   string sweep_unmodelled;
@@ -301,6 +309,7 @@ module window_buffer_tb;
     check_plane_deadlines();
     watch_stimulus();
     if (reset_first) apply_core_reset();
+    watch_refill_reset(reset_now);
     track_idle(reset_now);
     if (status_recording) record_status();
     core_reset_previous = reset_now;
@@ -498,6 +507,12 @@ module window_buffer_tb;
 
     while (packet_requests.size() > 0) begin
       request = packet_requests.pop_front();
+
+      // The DMA sends no packet of a sweep that a core reset has stopped.
+      if (!commit_live(int'(request.serial))) begin
+        progress($sformatf("refill: commit %0d was stopped, its %0d-beat packet is not sent", request.serial, request.beats));
+        continue;
+      end
       for (int row = 0; row < int'(request.beats); row++) begin
         for (int i = 0; i < 16; i++) begin
           if (request.corner_sequence) begin
@@ -558,8 +573,26 @@ module window_buffer_tb;
     receive_beat(beat);
   endfunction
 
+  function automatic bit commit_live(input int serial);
+    if (sweep_active && int'(sweep.serial) == serial) return 1'b1;
+    foreach (commit_queue[i]) begin
+      if (int'(commit_queue[i].serial) == serial) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void receive_beat(input refill_beat_t beat);
     refill_beats_taken++;
+
+    // discard the rest of a packet open at a core reset
+    if (refill_cut_open) begin
+      refill_cut_beats++;
+      if (!beat.last) return;
+      refill_cut_open = 1'b0;
+      refill_cut_packets++;
+      progress($sformatf("refill: rest of the packet open at the core reset discarded, %0d beats (ROWS %0d)", refill_cut_beats, sweep.rows));
+      return;
+    end
     taken_beats.push_back(beat.data);
     if (first_beat_cycle < 0) first_beat_cycle = core_cycle;
     refill_cycle_sum += core_cycle - first_beat_cycle;
@@ -624,6 +657,7 @@ module window_buffer_tb;
       DRAIN_RANDOM: ready = 1'($urandom);
       DRAIN_LOW: ready = 1'b0;
       DRAIN_PLANNED: ready = planned_drain_ready(drain_plan, drain_release, sweep_cycle());
+      DRAIN_UNTIL_PLANE: ready = !sweep_active || drain_plane < drain_stop_plane;
       default: ready = 1'b1;
     endcase
     if (reset_ended) ready = 1'b1;
@@ -643,7 +677,6 @@ module window_buffer_tb;
     if (!drain_tvalid) return;
     if (!sweep_active) fail("drain_tvalid is high with no sweep running");
     check_drain_beat();
-    drain_offered = 1'b1;
     if (!ready) begin
       drain_waiting = 1'b1;
       drain_held_data = drain_tdata;
@@ -652,12 +685,13 @@ module window_buffer_tb;
     end
 
     // beat taken
-    drain_offered = 1'b0;
     drain_beats_taken++;
     last_drain_cycle = core_cycle - first_bundle_cycle;
     drain_cycle_sum += last_drain_cycle;
+    if (drain_row == 0) drain_first_cycle[drain_plane] = core_cycle;
     drain_row++;
     if (drain_row < int'(sweep.rows)) return;
+    drain_last_cycle[drain_plane] = core_cycle;
     drain_row = 0;
     drain_plane++;
     if (drain_plane == int'(sweep.tiles)) end_sweep();
@@ -715,7 +749,8 @@ module window_buffer_tb;
     planes_complete = 0;
     drain_plane = 0;
     drain_row = 0;
-    drain_offered = 1'b0;
+    drain_first_cycle.delete();
+    drain_last_cycle.delete();
     distance_min = 1 << 30;
     distance_max = -(1 << 30);
     snapshot_round_trip = int'(sweep.round_trip);
@@ -872,13 +907,14 @@ module window_buffer_tb;
   // core reset arrives
   function automatic void apply_core_reset();
     core_resets++;
+    core_reset_start_cycle = core_cycle;
     sweeps_started_at_reset = sweeps_started;
     if (sweep_active) begin
+
+      // A drain packet is cut once one of its beats has been taken. An offered beat does not count.
       if (drain_row > 0) begin
         status_value[DRAIN_CUT] = 1'b1;
         status_known[DRAIN_CUT] = 1'b1;
-      end else if (drain_offered) begin
-        status_known[DRAIN_CUT] = 1'b0;
       end
       drop_refill_packets(int'(sweep.serial));
       sweep_active = 1'b0;
@@ -902,10 +938,10 @@ module window_buffer_tb;
     taken_beats.delete();
     plane_deadline_tile.delete();
     plane_deadline_cycle.delete();
+    if (lanes_reset_with_core) lane_queue.delete();
     outstanding = 0;
     snapshot_round_trip = int'(register_reset_value(ROUND_TRIP));
     drain_waiting = 1'b0;
-    drain_offered = 1'b0;
   endfunction
 
   // A commit that a ring reset left open may have been dropped, so the running sweep may be the
@@ -941,6 +977,44 @@ module window_buffer_tb;
       if (i <= head_end || int'(refill_queue[i].serial) != serial) kept.push_back(refill_queue[i]);
     end
     refill_queue = kept;
+  endfunction
+
+  // A refill packet is open at a core reset when part of it has been taken, or when one of its
+  // beats is offered in a reset cycle. The next sweep takes the rest of it and discards it. A reset
+  // of both domains resets the DMA as well, which closes the packet.
+  function automatic void watch_refill_reset(input bit reset_now);
+    int head_end;
+
+    if (!reset_now) return;
+    if (!ring_rst_n) begin
+      if (refill_cut_open) progress("refill: reset of both domains, the open packet is closed");
+      refill_cut_open = 1'b0;
+      return;
+    end
+    if (refill_cut_open || !(refill_offering || refill_packet_open)) return;
+    refill_cut_open = 1'b1;
+    refill_cut_beats = 0;
+    head_end = 0;
+    while (head_end < refill_queue.size() - 1 && !refill_queue[head_end].last) head_end++;
+    progress($sformatf("refill: packet of commit %0d open at the core reset, %0d beats left to discard", refill_queue[0].serial, head_end + 1));
+
+    // The packet may be a plane of a commit still to run, so send that plane again behind it.
+    if (commit_live(int'(refill_queue[0].serial))) repeat_head_packet(head_end);
+  endfunction
+
+  function automatic void repeat_head_packet(input int head_end);
+    refill_beat_t beats [$];
+    refill_beat_t beat;
+
+    for (int i = 0; i <= head_end; i++) beats.push_back(refill_queue[i]);
+    for (int i = 0; i <= head_end; i++) begin
+      beat = refill_queue[i];
+      for (int p = 0; p < 16; p++) beat.data[16*p+:16] = random_half(5);
+      beats.push_back(beat);
+    end
+    for (int i = head_end + 1; i < refill_queue.size(); i++) beats.push_back(refill_queue[i]);
+    refill_queue = beats;
+    progress($sformatf("refill: the plane of commit %0d is sent again after the open packet", refill_queue[0].serial));
   endfunction
 
   // settle commits whose fate a reset left open
@@ -1413,6 +1487,13 @@ module window_buffer_tb;
     fail($sformatf("STATUS reads %02h, expected %02h under mask %02h %s", value, expected, mask, where));
   endtask
 
+  // Require the model to know every STATUS bit and to agree with the test, then poll for the value
+  task automatic check_status_exact(input logic [7:0] expected, input string where);
+    if (status_known != 5'b11111) fail($sformatf("the bench cannot tell every STATUS bit %s (known %05b)", where, status_known));
+    if ({3'b000, status_value} != expected) fail($sformatf("the bench expects STATUS %02h %s, the test %02h", status_value, where, expected));
+    check_status(expected[BUSY], where);
+  endtask
+
   // poll RING_STATUS for COMMIT_BUSY
   task automatic check_commit_busy(input bit busy, input int polls);
     logic [7:0] value;
@@ -1431,6 +1512,44 @@ module window_buffer_tb;
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
   endtask
+
+  // Time a core reset to arrive in a given cycle. Wake on rising edges, where the bench's state
+  // is settled, and lower rst_n two cycles ahead, since the core enters reset at the second edge.
+  task automatic core_reset_at(input longint first_cycle, input int cycles);
+    @(posedge clk);
+    if (core_cycle > first_cycle - 3) fail($sformatf("a core reset for cycle %0d was asked for in cycle %0d", first_cycle, core_cycle));
+    while (core_cycle < first_cycle - 3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+    if (core_reset_start_cycle != first_cycle) fail($sformatf("the core reset began in cycle %0d, not %0d", core_reset_start_cycle, first_cycle));
+  endtask
+
+  // Reset both domains at once, and the DMA with them once the core is in reset
+  task automatic both_resets_pulse(input int cycles);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    reset_dma();
+    repeat (cycles) @(negedge ring_clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(negedge ring_clk);
+  endtask
+
+  function automatic void reset_dma();
+    refill_queue.delete();
+    packet_requests.delete();
+    refill_offering = 1'b0;
+    refill_packet_open = 1'b0;
+    progress("refill: DMA reset");
+  endfunction
 
   task automatic ring_reset_pulse(input int cycles);
     @(negedge ring_clk);
@@ -1644,7 +1763,7 @@ module window_buffer_tb;
   task automatic test_core_reset();
     int serial;
     int cut_beats;
-    int errors;
+    int cut_packets;
     int target;
 
     configure(16, 4, 3, 0, 12, 6);
@@ -1658,17 +1777,18 @@ module window_buffer_tb;
     core_reset_pulse(3);
     check_status(1'b0, "after a reset in mid-refill");
 
-    // The rest of the cut packet is the first one that the next sweep takes. It must set
-    // FRAME_ERROR and leave plane 0 to the packet after it, which the scoreboard checks.
+    // The next sweep takes the rest of the cut packet first and discards it without FRAME_ERROR.
+    // Plane 0 is the packet after it, which the scoreboard checks.
     cut_beats = 0;
     while (cut_beats < refill_queue.size() && !refill_queue[cut_beats].last) cut_beats++;
     cut_beats++;
-    progress($sformatf("core reset: new sweep, the last %0d beats of the cut packet arrive as a short packet", cut_beats));
-    errors = frame_errors_seen;
+    if (!refill_cut_open) fail("the refill packet cut by the reset is not open");
+    progress($sformatf("core reset: new sweep, the last %0d beats of the cut packet are discarded", cut_beats));
+    cut_packets = refill_cut_packets;
     target = sweeps_done + 1;
     start_sweep(serial);
     wait_sweep_running(serial);
-    while (frame_errors_seen == errors) @(negedge clk);
+    while (refill_cut_packets == cut_packets) @(negedge clk);
     if (planes_complete != 0) fail("a plane was completed before the rest of the cut packet was taken");
     check_status(1'b1, "after the rest of the cut packet");
     wait_sweeps(target, 20000);
@@ -1759,8 +1879,7 @@ module window_buffer_tb;
     end
     first_cycle_writeback = 1'b0;
 
-    // Short resets across the status handshake. Packets left by a commit that a reset stopped
-    // are short for ROWS 16, so they add framing errors and nothing else.
+    // short resets across the status handshake
     configure(16, 1, 3, 0, 12, 1);
     core_reset_pulse(3);
     previous_reset_end = core_cycle;
@@ -2220,6 +2339,198 @@ module window_buffer_tb;
     run_sweep(10000);
   endtask
 
+  task automatic test_reset_cuts();
+
+    // plane 0 framing after power-up from a random state
+    progress("reset cuts: sweep after power-up from a random initial state");
+    configure(2, 1, 3, 0, 12, 2);
+    run_sweep(5000);
+
+    // Reset the lanes with the core, so that no late write-back sets WB_ERROR.
+    lanes_reset_with_core = 1'b1;
+    drain_cut_window();
+    drain_cut_offered(0);
+    drain_cut_offered(2);
+    lanes_reset_with_core = 1'b0;
+
+    // refill packets
+    refill_cut_taken(1'b0);
+    refill_cut_offered();
+    refill_cut_taken(1'b1);
+    refill_closed_reset();
+    refill_both_resets();
+  endtask
+
+  // Move a 4-cycle core reset over the cycles after the last beat of drain packet 2. Every sweep
+  // repeats the first cycle for cycle from its first refill beat, so the reset lands exactly.
+  task automatic drain_cut_window();
+    int serial;
+    longint packet_end;
+    longint packet_start;
+    longint first_beat;
+    longint expected_end;
+    int offsets;
+    logic [7:0] expected;
+
+    progress("reset cuts: core resets after drain packet 2, ROWS 4, STEPS 1, STRIDE 1, OFFSET 0, ROUND_TRIP 19, 6 tiles");
+    configure(4, 1, 1, 0, 19, 6);
+    configure_bases(0, 32, 64, 96, 128);
+
+    // find the packet boundary, with a reset once drain packet 3 has begun
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (!drain_first_cycle.exists(3)) @(negedge clk);
+    packet_end = drain_last_cycle[2] - first_beat_cycle;
+    packet_start = drain_first_cycle[3] - first_beat_cycle;
+    core_reset_pulse(4);
+    check_status(1'b0, "after a reset in drain packet 3");
+    offsets = int'(packet_start - packet_end) + 2;
+    progress($sformatf("reset cuts: drain packet 2 ends in cycle %0d of the sweep, packet 3 begins %0d cycles later",
+                       packet_end + 1, packet_start - packet_end));
+
+    // one reset in each cycle from the one after drain_tlast to two cycles after packet 3 begins
+    for (int offset = 1; offset <= offsets; offset++) begin
+      start_sweep(serial);
+      wait_sweep_running(serial);
+      @(posedge clk);
+      while (first_beat_cycle < 0) @(posedge clk);
+      first_beat = first_beat_cycle;
+      expected_end = first_beat + packet_end;
+      core_reset_at(expected_end + offset, 4);
+      if (!drain_last_cycle.exists(2) || drain_last_cycle[2] != expected_end) fail("drain packet 2 did not end in the cycle of the first sweep");
+      expected = (offset > packet_start - packet_end) ? 8'h0a : 8'h02;
+      check_status_exact(expected, $sformatf("after a reset at drain_tlast + %0d cycles", offset));
+    end
+  endtask
+
+  // Hold drain_tready low from one drain packet on, so that its first beat is only offered when the reset comes
+  task automatic drain_cut_offered(input int plane);
+    int serial;
+
+    progress($sformatf("reset cuts: core reset with the first beat of drain packet %0d offered and drain_tready low", plane));
+    configure(4, 1, 1, 0, 19, 6);
+    drain_mode = DRAIN_UNTIL_PLANE;
+    drain_stop_plane = plane;
+    start_sweep(serial);
+    wait_sweep_running(serial);
+
+    // wait for the offered beat and for the lanes to go quiet
+    while (!(drain_waiting && drain_plane == plane && lane_queue.size() == 0 && core_cycle - last_bundle_cycle > 40)) @(negedge clk);
+    repeat (10) @(negedge clk);
+    if (!(drain_waiting && drain_row == 0)) fail("the first beat of the drain packet is not waiting");
+    core_reset_pulse(4);
+    drain_mode = DRAIN_HIGH;
+    check_status_exact(8'h02, $sformatf("after a reset with drain packet %0d offered", plane));
+  endtask
+
+  function automatic int open_packet_beats();
+    int beats;
+
+    beats = 0;
+    while (beats < refill_queue.size() && !refill_queue[beats].last) beats++;
+    return beats + 1;
+  endfunction
+
+  // Reset the core for one cycle while beat 11 of plane 0 is offered. The 3 beats left equal the
+  // next sweep's ROWS, so only the discard keeps them out of its plane 0. With ring_reset set, a
+  // ring reset alone follows the core reset, which must leave the packet open.
+  task automatic refill_cut_taken(input bit ring_reset);
+    int serial;
+    int packets;
+    string label;
+
+    label = ring_reset ? ", then a ring reset" : "";
+    progress($sformatf("reset cuts: 1-cycle core reset with beat 11 of refill plane 0 offered, ROWS 14%s", label));
+    configure(14, 2, 3, 0, 12, 2);
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    @(posedge clk);
+    while (taken_beats.size() < 8) @(posedge clk);
+    if (taken_beats.size() != 8 || planes_complete != 0) fail($sformatf("%0d beats of plane 0 taken, not 8", taken_beats.size()));
+
+    // beats 8 to 10 are taken in the next three cycles
+    core_reset_at(core_cycle + 4, 1);
+    if (!refill_cut_open || open_packet_beats() != 3) fail($sformatf("the refill packet is not open with 3 beats left (%0d)", open_packet_beats()));
+    if (ring_reset) ring_reset_pulse(3);
+    packets = refill_cut_packets;
+    resumed_sweep();
+    if (refill_cut_packets != packets + 1) fail("the rest of the cut packet was not discarded");
+  endtask
+
+  // Reset the core while the first beat of refill plane 3 waits for tile 1. The DMA then sends that
+  // whole packet before the next sweep's planes.
+  task automatic refill_cut_offered();
+    int serial;
+    int waited;
+    int packets;
+
+    progress("reset cuts: core reset with the first beat of refill plane 3 offered and not taken, ROWS 3");
+    configure(3, 4, 4, 2, 20, 4);
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (planes_complete < 3) @(negedge clk);
+
+    // wait with the beat offered and refused
+    waited = 0;
+    while (waited < 20) begin
+      @(negedge clk);
+      if (refill_offering && !refill_tready && !refill_packet_open && planes_complete == 3) waited++;
+      else waited = 0;
+      if (tile_first_cycle.exists(1)) fail("tile 1 began before the beat of plane 3 waited 20 cycles");
+    end
+    core_reset_pulse(2);
+    if (!refill_cut_open || open_packet_beats() != 3) fail($sformatf("the refill packet is not open with 3 beats left (%0d)", open_packet_beats()));
+    packets = refill_cut_packets;
+    resumed_sweep();
+    if (refill_cut_packets != packets + 1) fail("the packet offered in the reset was not discarded");
+  endtask
+
+  // Run a sweep of ROWS 3 after a cut refill packet. The scoreboard checks that its bundles carry
+  // its own planes, and STATUS that no framing error was seen.
+  task automatic resumed_sweep();
+    int serial;
+    int target;
+
+    configure(3, 2, 5, 1, 9, 2);
+    target = sweeps_done + 1;
+    start_sweep(serial);
+    wait_sweeps(target, 5000);
+    check_status_exact(8'h00, "after the sweep that followed the cut packet");
+  endtask
+
+  // Reset the core in the cycle after the last beat of plane 1, with no packet on the bus
+  task automatic refill_closed_reset();
+    int serial;
+
+    progress("reset cuts: core reset in the cycle after the last refill beat, no packet open");
+    configure(4, 2, 3, 0, 12, 2);
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    @(posedge clk);
+    while (!(planes_complete == 1 && taken_beats.size() == 1)) @(posedge clk);
+    core_reset_at(core_cycle + 4, 3);
+    if (plane_complete_cycle[1] != core_reset_start_cycle - 1) fail($sformatf("plane 1 was complete in cycle %0d, the reset came in %0d", plane_complete_cycle[1], core_reset_start_cycle));
+    if (refill_cut_open) fail("a refill packet is open after a reset between packets");
+    progress("reset cuts: next sweep after the reset, its first packet is plane 0");
+    run_sweep(5000);
+  endtask
+
+  // Reset both domains in mid-packet. The DMA is reset too, so the next packet is plane 0.
+  task automatic refill_both_resets();
+    int serial;
+
+    progress("reset cuts: reset of both domains in refill plane 0 of ROWS 14");
+    configure(14, 2, 3, 0, 12, 2);
+    start_sweep(serial);
+    wait_sweep_running(serial);
+    while (taken_beats.size() < 6) @(negedge clk);
+    both_resets_pulse(4);
+    if (refill_cut_open) fail("a refill packet is still open after a reset of both domains");
+    progress("reset cuts: next sweep after both resets, its first packet is plane 0");
+    configure(4, 2, 3, 0, 12, 2);
+    run_sweep(5000);
+  endtask
+
   // run
 
   function automatic void initialize();
@@ -2238,6 +2549,7 @@ module window_buffer_tb;
     core_resets = 0;
     ring_resets = 0;
     sweeps_started_at_reset = 0;
+    core_reset_start_cycle = 0;
     core_reset_end_cycle = 0;
     sweep_ready_cycle = 0;
 
@@ -2289,6 +2601,7 @@ module window_buffer_tb;
     stray_writeback_request = 1'b0;
     offslot_request = 1'b0;
     first_cycle_writeback = 1'b0;
+    lanes_reset_with_core = 1'b0;
     last_error_writeback_cycle = -1000;
     writebacks_sent = 0;
 
@@ -2297,6 +2610,9 @@ module window_buffer_tb;
     packet_requests.delete();
     refill_offering = 1'b0;
     refill_packet_open = 1'b0;
+    refill_cut_open = 1'b0;
+    refill_cut_beats = 0;
+    refill_cut_packets = 0;
     refill_mode = REFILL_BURST;
     refill_duty = 100;
     refill_gap_left = 0;
@@ -2312,11 +2628,13 @@ module window_buffer_tb;
     drain_release = 0;
     drain_plane = 0;
     drain_row = 0;
-    drain_offered = 1'b0;
+    drain_stop_plane = 0;
     drain_waiting = 1'b0;
     drain_held_data = '0;
     drain_held_last = 1'b0;
     drain_beats_taken = 0;
+    drain_first_cycle.delete();
+    drain_last_cycle.delete();
     sweep_unmodelled = "";
     sweep_drain_plan = DRAIN_PLAN_HIGH;
     sweep_drain_release = 0;
@@ -2469,6 +2787,7 @@ module window_buffer_tb;
       "formats": test_formats();
       "random_start": test_random_start();
       "writeback_error": test_writeback_error();
+      "reset_cuts": test_reset_cuts();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
