@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had no part in it and
 had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
 second reading of the revised plan added the cases R1 to R4. The runs after
-the RTL freeze (r12 to r29) and their records added F1 to F12, and comparing
+the RTL freeze (r12 to r29) and their records added F1 to F12, reading
+release 1.2 against the interface and the requirements added F13 to F15, and comparing
 the reference model with the RTL cycle by cycle added M1. Reading release
 1.0 for the 1.15 GHz grade added G1 to G5. The last column names the bench
 run or flow run that covers the finding.
@@ -97,8 +98,8 @@ run or flow run that covers the finding.
    * - R3
      - After a core reset the rest of a cut refill packet is stored as the new tile's first beats, and bundles read them before ``refill_tlast`` shows the error.
      - high
-     - Bundles read a plane only once it is complete with a matching ``refill_tlast``, and after a short packet the next packet refills the same plane.
-     - Bench ``core_reset`` (3-cycle reset in mid-refill; ``FRAME_ERROR``, plane refilled by the next packet; in every run no level-1 bundle before its plane is complete)
+     - Bundles read a plane only once it is complete with a matching ``refill_tlast``, and after a short packet the next packet refills the same plane. The rest of a packet cut by a core reset is discarded by the next sweep (F14).
+     - Bench ``core_reset`` (3-cycle reset in mid-refill; the rest of the cut packet discarded without ``FRAME_ERROR``, plane 0 from the next packet; in every run no level-1 bundle before its plane is complete)
    * - R4
      - A short core reset lets the core reload its status transfer register while the ring copies it.
      - medium
@@ -164,6 +165,21 @@ run or flow run that covers the finding.
      - low
      - Once the tree is timed, a port register of ``clk`` more than 15 ps from the mean moves to a leaf net of the same gate, or of the free-running tree, within 25 um whose registers see the clock near the mean (``balance_port_registers`` in ``flow/clock.tcl``, commit 21b35b7).
      - Tree stage on r29's placement (``last_sent`` moved from +22.3 ps; the worst port register then -20.2 ps at the tree stage); run r30's detailed route extraction (worst port register -18.1 ps at SS, ``drain_tdata[32]``). Run r30's sign-off (1.06 GHz, commit 21b35b7, ``SIGNOFF PASS``): port skew 17.4 ps at SS on ``drain_tdata[32]``, early, and ``make clock_report`` passes (17.4 and 11.6 ps at SS and FF). Run r31 (1.15 GHz, same commit) moved no register at its tree stage (worst +21.5 ps, no leaf of its gate within 25 um nearer the mean); on its final extraction the own script reads +27.0 ps at SS on ``u_refill_path.plane[2]``, which was within 15 ps at the tree stage, so the bound's room for routing is thin. Run r31's sign-off (1.15 GHz, ``SIGNOFF PASS``): port skew 27.0 ps at SS on that register, late, against 43.5 ps, and ``make clock_report`` passes (27.0 and 22.0 ps at SS and FF, bound 30). Run r32 (1.15 GHz, same commit, the same tree report; release 1.2): 22.4 ps at SS on the same register, and ``make clock_report`` passes (22.4 and 17.7 ps)
+   * - F13
+     - ``DRAIN_CUT`` was set by a core reset when no beat of a drain packet had been taken. The sequencer sampled ``output_valid | mid_packet``, and ``output_valid`` is also set for a beat that entered the output stage at the edge at which the reset arrived, or that was offered and not taken. With ROWS 4, STEPS 1, STRIDE 1, OFFSET 0, ROUND_TRIP 19 and 6 tiles, a reset 4 cycles after drain packet 2's ``drain_tlast`` read ``STATUS`` 0x0A, where 0x02 is right.
+     - medium
+     - The drain path reports a packet as begun from the transfer of a beat without ``drain_tlast`` to the transfer of the beat with it (``mid_packet``), as the interface's Drain section now defines it.
+     - Bench ``reset_cuts`` (4-cycle resets stepped over every cycle from drain packet 2's last beat to two cycles into packet 3, and resets with a first drain beat offered, each with ``STATUS`` read exactly; it fails on commit 4e179a5 at drain_tlast + 4 cycles)
+   * - F14
+     - The rest of a refill packet cut by a core reset became plane 0 of the next sweep when it was ``ROWS`` beats long, since the framing restarted at every reset and sweep start. Sweep A of ROWS 14 cut after 11 beats, then commit B of ROWS 3: the 3 remaining beats were taken as B's plane 0 with no ``FRAME_ERROR``, and B's last plane stayed at the DMA, misframing the sweep after it too. A first beat offered and not taken at the reset had the same effect for a whole packet.
+     - high
+     - ``u_refill_path.packet_open`` records at the pins a packet with a beat taken and its last beat still to come, or with a beat offered during a core reset. A core reset alone leaves it as it is, and a sweep that starts with it set discards beats up to the next ``refill_tlast``. A core reset while the ring's reset is seen (through the new synchronizer ``u_ring_reset_sync``), as at power-up, clears it. The interface's Refill and Resets sections give the rule.
+     - Bench ``reset_cuts`` (beat 11 of 14 offered at a one-cycle reset, then B of ROWS 3; a plane offered and not taken; the cut followed by a ring reset alone; a reset with no packet open; a reset of both domains; a sweep after power-up from a random state) and ``core_reset``; on commit 4e179a5 the three cut cases fail at bundle 0 with the stopped sweep's data. Crossings check: ``synchroniser/ring_reset``, 1 crossing
+   * - F15
+     - The monitor keep-out was centred one third of the core's width from the core's west edge (x 79.92 um) instead of one third of the block's width from its west edge (x 79.20 um), and the floorplan check computed its target the same way with a 0.5 um tolerance, so it could not see the 0.72 um offset.
+     - medium
+     - The floorplan places the blockage, the M1 to M4 obstructions and the cut rows at x 69.20 to 89.20 um, and ``scripts/check_floorplan.tcl`` takes its target from the die outline with a 0.01 um tolerance. The hand-off checks' constants follow.
+     - ``make check-floorplan-selftest`` (the keep-out moved 0.72 um east fails ``keepout_place``); ``check_floorplan`` on runs r33 and r34
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium
