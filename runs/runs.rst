@@ -328,3 +328,23 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0 (detailed route and ECO route)
      - 0 beyond a stock block's markers (60,539)
      - 8,870 final
+   * - r33_grade_1060 (release 1.3)
+     - f4a730b: ``make gds`` from a fresh clone with an empty ``build/``; hand-off, own checks and sign-off by hand at 5d9b9d6, whose flow inputs are the same
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's own rows, now committed); every own check passes (``make clock_report``: worst port register 25.0 ps from the mean at SS, bound 30)
+     - +8.0 final, after the Vt swap of 17 cells (-11.9 after the ECO's route; sign-off: +8.0 func SS)
+     - 0 final
+     - +6.5 final (sign-off: +6.5 at FF, +13.4 at TT, +23.0 at SS)
+     - 0 (detailed route and ECO route)
+     - 0 beyond a stock block's markers (61,697)
+     - 8,795 final
+   * - r34_grade_1150 (release 1.3)
+     - f4a730b: ``make gds GRADE=1150`` from a fresh clone with an empty ``build/``; hand-off, own checks and sign-off by hand at 5d9b9d6
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; every own check passes (``make clock_report``: worst port register 25.8 ps from the mean at SS, bound 30)
+     - +8.9 final, no Vt swap needed (sign-off: +8.9 func SS)
+     - 0 final
+     - +6.0 final in the flow's extraction (sign-off: +5.0 at FF, +12.5 at TT, +18.8 at SS)
+     - 0 (detailed route and ECO route)
+     - 0 beyond a stock block's markers (61,542)
+     - 8,901 final
