@@ -116,6 +116,15 @@ and 4), ``make handoff-check GRADE=1150`` (every view read back, and the
 committed pin map matches the database) and ``make
 check-scan-enable-tree`` (331 buffers and inverters, no hold delay cell).
 
+``signoff run signoff/window_buffer_1150.toml --release -j 8`` on the same
+database, in the run's clone, with ``--out
+build/signoff_release/window_buffer_1150``, ran from 09:24 to 09:44 beside
+run r33's release run and ended ``SIGNOFF PASS window_buffer_1150: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``. Its
+record check compared 20 figures with the rows that the run's own
+``--record`` had just written; those rows are now committed as the
+1.15 GHz grade's rows of release 1.3.
+
 Sign-off's figures against run r32 (release 1.2):
 
 .. list-table::

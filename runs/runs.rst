@@ -341,7 +341,7 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
    * - r34_grade_1150 (release 1.3)
      - f4a730b: ``make gds GRADE=1150`` from a fresh clone with an empty ``build/``; hand-off, own checks and sign-off by hand at 5d9b9d6
      - 10
-     - sign-off: ``SIGNOFF PASS``, 28 checks pass; every own check passes (``make clock_report``: worst port register 25.8 ps from the mean at SS, bound 30)
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's own rows, now committed); every own check passes (``make clock_report``: worst port register 25.8 ps from the mean at SS, bound 30)
      - +8.9 final, no Vt swap needed (sign-off: +8.9 func SS)
      - 0 final
      - +6.0 final in the flow's extraction (sign-off: +5.0 at FF, +12.5 at TT, +18.8 at SS)
