@@ -15,6 +15,7 @@ module refill_path
   input  logic refill_tvalid,
   input  logic refill_tlast,
   output logic refill_tready,
+  input  logic sweep_preparing,
   input  logic sweep_start,
   input  logic sweep_running,
   input  logic [4:0] rows,
@@ -48,6 +49,8 @@ module refill_path
   logic [3:0] position_next;
   logic discarding_next;
   logic packet_open;
+  logic plane_owed;
+  logic stopped_owes;
 
   logic [8:0] plane_limit;
   logic current_open;
@@ -123,21 +126,43 @@ module refill_path
     end
   end
 
+  // A taken sweep still has a plane to take: from the commit take (the
+  // preparing cycle) until its last plane is complete. Its planes are
+  // counted from 0 once the sweep starts.
+  assign plane_owed = (sweep_preparing | sweep_running)
+                    & ((sweep_preparing | sweep_start) ? (tiles != 8'd0) : (plane < tiles));
+
+  // Whether the sweep that the current core reset stopped still had a plane
+  // to take. The first reset cycle sees the stopped sweep's state, which the
+  // reset then clears, so later reset cycles read this copy. The ring's
+  // reset seen inside the core reset clears it, since the DMA is reset with
+  // the ring and offers no beat of the stopped sweep afterwards.
+  always_ff @(posedge clk) begin
+    if (!reset || ring_reset_seen) begin
+      stopped_owes <= 1'b0;
+    end else begin
+      stopped_owes <= stopped_owes | plane_owed;
+    end
+  end
+
   // Packet state at the pins, kept through a core reset, which leaves the
   // DMA running. A packet is open from the transfer of a beat without
   // refill_tlast to the transfer of the beat with it. A beat offered while
-  // the core is in reset opens its packet too, since the DMA must go on
-  // offering it and send the rest of its packet. A sweep that starts with a
-  // packet open takes the rest of that packet up to its refill_tlast and
-  // discards it, so no beat meant for a stopped sweep enters a plane. A
-  // normal sweep ends with no packet open, since it takes every plane whole.
-  // The register has no reset of its own: a core reset while the ring's
-  // reset is seen, as in the power-up reset of both domains, clears it.
+  // the core is in reset opens its packet too if the reset stopped a sweep
+  // that still had a plane to take, since that beat can only be the stopped
+  // sweep's and the DMA must go on offering it and send the rest of its
+  // packet. Any other beat offered during a core reset is the next sweep's
+  // and opens nothing. A sweep that starts with a packet open takes the rest
+  // of that packet up to its refill_tlast and discards it, so no beat meant
+  // for a stopped sweep enters a plane. A normal sweep ends with no packet
+  // open, since it takes every plane whole. The register has no reset of
+  // its own: a core reset while the ring's reset is seen, as in the
+  // power-up reset of both domains, clears it.
   always_ff @(posedge clk) begin
     if (reset && ring_reset_seen) begin
       packet_open <= 1'b0;
     end else if (reset) begin
-      packet_open <= packet_open | refill_tvalid;
+      packet_open <= packet_open | (refill_tvalid & (plane_owed | stopped_owes));
     end else if (accepted) begin
       packet_open <= ~refill_tlast;
     end

@@ -13,6 +13,7 @@ module tile_sequencer
   output logic commit_take,
   output logic [7:0] status,
 
+  output logic sweep_preparing,
   output logic sweep_start,
   output logic sweep_running,
   output logic [4:0] rows,
@@ -129,6 +130,7 @@ module tile_sequencer
 
   assign commit_take = commit_pending && !preparing && !sweep_running && !reset;
   assign sweep_end = last_sent && packets_left == 8'd1;
+  assign sweep_preparing = preparing;
 
   always_ff @(posedge clk) begin
     if (reset) begin

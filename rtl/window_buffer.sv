@@ -110,6 +110,7 @@ module window_buffer
   );
 
   // Sequence the tiles
+  logic sweep_preparing;
   logic sweep_start;
   logic sweep_running;
   logic [4:0] rows;
@@ -182,6 +183,7 @@ module window_buffer
     .commit_fields(commit_fields),
     .commit_take(commit_take),
     .status(status),
+    .sweep_preparing(sweep_preparing),
     .sweep_start(sweep_start),
     .sweep_running(sweep_running),
     .rows(rows),
@@ -299,6 +301,7 @@ module window_buffer
     .refill_tvalid(refill_tvalid),
     .refill_tlast(refill_tlast),
     .refill_tready(refill_tready),
+    .sweep_preparing(sweep_preparing),
     .sweep_start(sweep_start),
     .sweep_running(sweep_running),
     .rows(rows),
