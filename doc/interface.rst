@@ -288,21 +288,33 @@ refills the same plane. A short packet (``refill_tlast`` before beat
 next ``refill_tlast`` is taken and discarded.
 
 A core reset alone leaves the DMA running, and AXI4-Stream obliges it to
-finish the packet on the bus. A refill packet is open at a core reset if one
-of its beats has been taken and its last beat has not when the reset
-arrives, or if one of its beats is offered (``refill_tvalid`` high) in a
-cycle of the reset. After the reset, the DMA sends the rest of that packet,
-up to and including its beat with ``refill_tlast``, and then the next
-sweep's planes; it sends no other packet of the stopped sweep. The block
-takes the rest of the open packet once the next sweep has started, like any
-beat, and discards it: none of its beats enters a plane, and it does not set
-``FRAME_ERROR``. The next packet is plane 0 of that sweep. A reset of both
-domains together (``rst_n`` and ``ring_rst_n`` low at once, as at power-up,
-see `Resets`_) closes any open packet, since the DMA is reset with them.
-After such a reset, or a core reset with no refill packet open, the next
-sweep frames its first packet as plane 0. A packet whose beat is offered
-during a core reset counts as the stopped sweep's, even if the DMA meant it
-for the next sweep, so the DMA must send that plane again after it.
+finish the packet on the bus. The core reset stops the sweep whose commit
+the core took before it entered reset, and that sweep still has a plane to
+take if fewer than ``TILES`` of its planes were complete then. A refill
+packet is open at a core reset in two cases:
+
+* one of its beats has been taken and its last beat has not when the reset
+  arrives;
+* the reset stopped a sweep that still had a plane to take, and one of the
+  packet's beats is offered (``refill_tvalid`` high) in a cycle of the reset
+  before the ring's reset reaches the core. Such a beat can only be the
+  stopped sweep's.
+
+After the reset, the DMA sends the rest of an open packet, up to and
+including its beat with ``refill_tlast``, and then the next sweep's planes.
+It sends no other packet of the stopped sweep, and after a reset that
+stopped a sweep with a plane still to take, it offers the next sweep's
+first beat no sooner than the first cycle after the reset. The block takes
+the rest of the open packet once the next sweep has started, like any beat,
+and discards it: none of its beats enters a plane, and it does not set
+``FRAME_ERROR``. The next packet is plane 0 of that sweep.
+
+A beat offered during any other core reset, with the core idle or every
+plane of the stopped sweep taken, belongs to the next sweep. The block takes
+it once that sweep has started, as the first beat of plane 0. A reset of
+both domains (see `Resets`_) closes any open packet, since the DMA is reset
+with them. After such a reset, or a core reset with no refill packet open,
+the next sweep frames its first packet as plane 0.
 
 Drain
 -----
@@ -533,10 +545,17 @@ is low and ring input is ignored. The first cycle after reset is the one
 that follows the edge at which the reset ends. A reset pulse shorter than a
 clock period may be missed.
 
-At power-up, hold ``rst_n`` and ``ring_rst_n`` low together for at least
-three ``ring_clk`` cycles. The core then sees the ring's reset while it is
-in reset itself, and closes any refill packet that it had recorded as open
-(see `Refill`_).
+To reset both domains, as at power-up, hold ``rst_n`` and ``ring_rst_n``
+low together, keep ``rst_n`` low until at least three ``ring_clk`` cycles
+after ``ring_rst_n`` falls, and reset the DMA with them. The core then sees
+the ring's reset while it is in reset itself, and closes any open refill
+packet (see `Refill`_). A core reset alone must not meet the ring's reset
+in the core: let ``rst_n`` rise before ``ring_rst_n`` falls, or fall no
+sooner than three ``ring_clk`` cycles after ``ring_rst_n`` rises. The ring's
+reset reaches the core about two ``ring_clk`` cycles after ``ring_rst_n``
+falls and leaves it about two ``ring_clk`` cycles after ``ring_rst_n``
+rises, so resets closer than that are decided by the synchronizers, not by
+the pins.
 
 A core reset stops the sweep. The snapshot returns to the reset values of the registers, and ``CORE_RESET`` is
 set. The window's SRAM contents are left as they were, but no later sweep
