@@ -6,7 +6,8 @@ had only the requirements and the plan. Each finding below came with a
 failing case worked through the plan, and the plan was changed for each. A
 second reading of the revised plan added the cases R1 to R4. The runs after
 the RTL freeze (r12 to r29) and their records added F1 to F12, reading
-release 1.2 against the interface and the requirements added F13 to F15, and comparing
+release 1.2 against the interface and the requirements added F13 to F15,
+reading release 1.3 the same way added F16 and F17, and comparing
 the reference model with the RTL cycle by cycle added M1. Reading release
 1.0 for the 1.15 GHz grade added G1 to G5. The last column names the bench
 run or flow run that covers the finding.
@@ -173,13 +174,23 @@ run or flow run that covers the finding.
    * - F14
      - The rest of a refill packet cut by a core reset became plane 0 of the next sweep when it was ``ROWS`` beats long, since the framing restarted at every reset and sweep start. Sweep A of ROWS 14 cut after 11 beats, then commit B of ROWS 3: the 3 remaining beats were taken as B's plane 0 with no ``FRAME_ERROR``, and B's last plane stayed at the DMA, misframing the sweep after it too. A first beat offered and not taken at the reset had the same effect for a whole packet.
      - high
-     - ``u_refill_path.packet_open`` records at the pins a packet with a beat taken and its last beat still to come, or with a beat offered during a core reset. A core reset alone leaves it as it is, and a sweep that starts with it set discards beats up to the next ``refill_tlast``. A core reset while the ring's reset is seen (through the new synchronizer ``u_ring_reset_sync``), as at power-up, clears it. The interface's Refill and Resets sections give the rule.
+     - ``u_refill_path.packet_open`` records at the pins a packet with a beat taken and its last beat still to come, or with a beat offered during a core reset that stopped a sweep with a plane still to take (F16). A core reset alone leaves it as it is, and a sweep that starts with it set discards beats up to the next ``refill_tlast``. A core reset while the ring's reset is seen (through the new synchronizer ``u_ring_reset_sync``), as at power-up, clears it. The interface's Refill and Resets sections give the rule.
      - Bench ``reset_cuts`` (beat 11 of 14 offered at a one-cycle reset, then B of ROWS 3; a plane offered and not taken; the cut followed by a ring reset alone; a reset with no packet open; a reset of both domains; a sweep after power-up from a random state) and ``core_reset``; on commit 4e179a5 the three cut cases fail at bundle 0 with the stopped sweep's data. Crossings check: ``synchroniser/ring_reset``, 1 crossing
    * - F15
      - The monitor keep-out was centred one third of the core's width from the core's west edge (x 79.92 um) instead of one third of the block's width from its west edge (x 79.20 um), and the floorplan check computed its target the same way with a 0.5 um tolerance, so it could not see the 0.72 um offset.
      - medium
      - The floorplan places the blockage, the M1 to M4 obstructions and the cut rows at x 69.20 to 89.20 um, and ``scripts/check_floorplan.tcl`` takes its target from the die outline with a 0.01 um tolerance. The hand-off checks' constants follow.
      - ``make check-floorplan-selftest`` (the keep-out moved 0.72 um east fails ``keepout_place``); ``check_floorplan`` on runs r33 and r34
+   * - F16
+     - F14's repair opened a refill packet for any beat offered during a core reset before the ring's reset was seen. At power-up with the ring released first and the core held 2,000 more cycles, a DMA that offered plane 0 of a commit of ``ROWS`` 16 and ``TILES`` 2 during the core's reset had that plane discarded and plane 1 framed as plane 0, and ``refill_tready`` then waited for a third packet. A core reset of an idle core did the same to the next sweep's plane 0.
+     - high
+     - A beat offered during a core reset opens its packet only if the reset stopped a sweep that still had a plane to take (``stopped_owes``, read from the sequencer's ``sweep_preparing`` and ``sweep_running`` and the framing's plane count in the first reset cycle, cleared by the ring's reset seen in the core). After such a reset the DMA offers the next sweep's first beat only from the first cycle after the reset. The interface's Refill section gives the rule.
+     - Bench ``reset_offers`` (the power-up above, an idle core's reset with plane 0 offered, each with a DMA that sends every plane once) and ``reset_cuts``
+   * - F17
+     - Whether a reset of both domains closed an open refill packet depended on the synchronizers, not on the pins. With ``rst_n`` low for one ``ring_clk`` cycle starting one cycle after ``ring_rst_n`` fell, the core left reset before the ring's reset reached it and the packet stayed open. A core reset five ``clk`` cycles after a short ring reset, with the pins never low together, still saw the ring's reset and closed a packet whose rest the DMA then sent.
+     - medium
+     - The interface's Resets section and the integration guide give the pin timing: for a reset of both domains, ``rst_n`` stays low until at least three ``ring_clk`` cycles after ``ring_rst_n`` falls, with the DMA reset with them, and a core reset alone rises before ``ring_rst_n`` falls or falls at least three ``ring_clk`` cycles after it rises.
+     - Documents only. The bench's resets of both domains overlap by about six ``ring_clk`` cycles; no reset near the three-cycle bounds was simulated (README, weaknesses)
    * - M1
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium

@@ -292,6 +292,13 @@ Each reaches only a two-flop synchronizer, so its clock must run while it is
 low. A reset pulse shorter than one period of its clock may be missed. The
 path from each reset pin to its synchronizer is bounded to 943 ps.
 
+To reset both domains, as at power-up, hold ``rst_n`` and ``ring_rst_n`` low
+together, keep ``rst_n`` low until at least three ``ring_clk`` cycles after
+``ring_rst_n`` falls, and reset the refill DMA with them. A core reset alone
+must rise before ``ring_rst_n`` falls, or fall no sooner than three
+``ring_clk`` cycles after ``ring_rst_n`` rises. The interface's Resets and
+Refill sections give the reason (a refill packet left open by a core reset).
+
 Drive every input from a cell no stronger than BUFx4_ASAP7_75t_L, and load
 every output with at most 4 fF. The block was closed with exactly these.
 

@@ -285,11 +285,16 @@ into the wings in cycle ``t`` still counts in that cycle, so its place is
 offered again in cycle ``t + 2``.
 
 The framing counts the beats of each packet against ``ROWS``. Its state at
-the pins, whether a packet has a beat taken and its last beat still to come
-or had a beat offered during a core reset, is kept in ``packet_open``, which
-a core reset alone leaves as it is. A sweep that starts with it set discards
-beats up to the next ``refill_tlast`` before it frames plane 0, since the
-DMA must finish that packet.
+the pins is kept in ``packet_open``, which a core reset alone leaves as it
+is. It is set while a packet has a beat taken and its last beat still to
+come, or when a beat is offered during a core reset that stopped a sweep
+with a plane still to take. ``stopped_owes`` holds the latter condition
+through the reset. The first reset cycle reads it from the sequencer's
+``sweep_preparing`` and ``sweep_running`` and from the framing's plane count
+against ``TILES``, and the ring's reset seen in the core clears it. A sweep
+that starts with ``packet_open`` set discards beats up to the next
+``refill_tlast`` before it frames plane 0, since the DMA must finish that
+packet.
 
 A drain beat is complete once its last word is in its FIFO place (G+6 in the
 table, for the beat's last grant). From the next cycle on it moves into the
