@@ -163,6 +163,11 @@ module window_buffer_tb;
   longint plane_deadline_cycle [$];
   int frame_errors_seen;
   int refill_beats_taken;
+  bit refill_reset_owes;
+  bit refill_reset_unknown;
+  bit refill_reset_held;
+  int refill_unknown_serial;
+  bit refill_cut_unknown;
 
   // drain sink
   int drain_mode;
@@ -299,6 +304,7 @@ module window_buffer_tb;
     reset_first = reset_now && !core_reset_previous;
     reset_ended = !reset_now && core_reset_previous;
     if (reset_ended) core_reset_end_cycle = core_cycle;
+    if (reset_first) note_stopped_sweep();
 
     build_packets();
     check_reset_outputs(reset_now);
@@ -543,6 +549,13 @@ module window_buffer_tb;
         end
         default: go = 1'b1;
       endcase
+
+      // After a reset that stopped a sweep with a plane to take, start no packet before the reset ends.
+      if (go && reset_now && !refill_packet_open && (refill_reset_owes || refill_reset_unknown)) begin
+        go = 1'b0;
+        if (!refill_reset_held) progress("refill: the next packet waits for the end of the core reset");
+        refill_reset_held = 1'b1;
+      end
       refill_offering = go;
     end
     refill_tvalid = refill_offering;
@@ -774,6 +787,17 @@ module window_buffer_tb;
     if (core_cycle - last_error_writeback_cycle < 64) status_known[WB_ERROR] = 1'b0;
     progress($sformatf("sweep %0d started: ROWS %0d, STEPS %0d, STRIDE %0d, OFFSET %0d, ROUND_TRIP %0d, TILES %0d",
                        sweep.serial, sweep.rows, sweep.steps, sweep.stride, sweep.offset, sweep.round_trip, sweep.tiles));
+
+    // A commit that runs now was not taken before the reset, so that reset stopped no sweep.
+    if (refill_cut_unknown) begin
+      refill_cut_unknown = 1'b0;
+      if (int'(sweep.serial) == refill_unknown_serial) begin
+        progress($sformatf("refill: commit %0d was taken after the core reset, so the packet offered in it is plane 0", sweep.serial));
+      end else begin
+        progress($sformatf("refill: commit %0d was taken before the core reset and stopped", refill_unknown_serial));
+        open_refill_cut();
+      end
+    end
   endfunction
 
   function automatic void end_sweep();
@@ -979,19 +1003,43 @@ module window_buffer_tb;
     refill_queue = kept;
   endfunction
 
-  // A refill packet is open at a core reset when part of it has been taken, or when one of its
-  // beats is offered in a reset cycle. The next sweep takes the rest of it and discards it. A reset
-  // of both domains resets the DMA as well, which closes the packet.
-  function automatic void watch_refill_reset(input bit reset_now);
-    int head_end;
+  // Decide at the first reset cycle whether the reset stops a sweep that still has a plane to
+  // take. With no sweep seen and a commit outstanding, the core may have taken that commit in the
+  // cycles before the reset, which only the next sweep to start shows.
+  function automatic void note_stopped_sweep();
+    refill_reset_owes = sweep_active && planes_complete < int'(sweep.tiles);
+    refill_reset_unknown = !sweep_active && commit_queue.size() > 0;
+    refill_reset_held = 1'b0;
+    if (refill_reset_unknown) refill_unknown_serial = int'(commit_queue[0].serial);
+  endfunction
 
+  // A refill packet is open at a core reset when part of it has been taken, or when one of its
+  // beats is offered in a reset cycle and the reset stopped a sweep that still had a plane to take.
+  // The next sweep takes the rest of it and discards it. A beat offered in any other reset is the
+  // next sweep's plane 0. A reset of both domains resets the DMA as well, which closes the packet.
+  function automatic void watch_refill_reset(input bit reset_now);
     if (!reset_now) return;
     if (!ring_rst_n) begin
-      if (refill_cut_open) progress("refill: reset of both domains, the open packet is closed");
+      if (refill_cut_open || refill_cut_unknown) progress("refill: reset of both domains, the open packet is closed");
       refill_cut_open = 1'b0;
+      refill_cut_unknown = 1'b0;
+      refill_reset_owes = 1'b0;
+      refill_reset_unknown = 1'b0;
       return;
     end
-    if (refill_cut_open || !(refill_offering || refill_packet_open)) return;
+    if (refill_cut_open || refill_cut_unknown) return;
+    if (refill_packet_open || (refill_offering && refill_reset_owes)) begin
+      open_refill_cut();
+    end else if (refill_offering && refill_reset_unknown) begin
+      refill_cut_unknown = 1'b1;
+      progress($sformatf("refill: beat offered in a core reset that may have stopped commit %0d", refill_unknown_serial));
+    end
+  endfunction
+
+  function automatic void open_refill_cut();
+    int head_end;
+
+    if (refill_queue.size() == 0) fail("a refill packet is open at the core reset, but the DMA holds none");
     refill_cut_open = 1'b1;
     refill_cut_beats = 0;
     head_end = 0;
@@ -2623,6 +2671,11 @@ module window_buffer_tb;
     plane_deadline_cycle.delete();
     frame_errors_seen = 0;
     refill_beats_taken = 0;
+    refill_reset_owes = 1'b0;
+    refill_reset_unknown = 1'b0;
+    refill_reset_held = 1'b0;
+    refill_unknown_serial = 0;
+    refill_cut_unknown = 1'b0;
     drain_mode = DRAIN_HIGH;
     drain_plan = DRAIN_PLAN_HIGH;
     drain_release = 0;
