@@ -66,9 +66,8 @@
       "+test=ring_reset +ring_period_ns=9.987 +ring_phase_ns=6.113",
       "+test=registers",
       "+test=wrap +ring_period_ns=10.004",
-      "+test=formats",
+      "+test=formats,writeback_error",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=writeback_error",
       "+test=reset_cuts +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },

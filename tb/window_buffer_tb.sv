@@ -2304,6 +2304,7 @@ module window_buffer_tb;
     logic [15:0] narrow [4] = '{16'h0001, 16'h03ff, 16'hfc00, 16'h7c01};
     logic [31:0] wide [4] = '{32'h33800000, 32'h387fc000, 32'hff800000, 32'h7f802000};
     int serial;
+    int target;
 
     // the bench's own conversions first
     for (int i = 0; i < 8; i++) begin
@@ -2317,9 +2318,10 @@ module window_buffer_tb;
     progress("formats: binary16 corners to taps, FP32 corners to drain");
     configure(16, 1, 3, 0, 12, 3);
     writeback_corner_sequence = 1'b1;
+    target = sweeps_done + 1;
     commit(serial);
     for (int plane = 0; plane < 3; plane++) queue_packet(serial, 16, 0, 1'b1);
-    wait_sweeps(1, 20000);
+    wait_sweeps(target, 20000);
     check_status(1'b0, "after the corner sweep");
     writeback_corner_sequence = 1'b0;
 
@@ -2327,9 +2329,10 @@ module window_buffer_tb;
     progress("formats: mixed values, STEPS 2");
     writeback_corner_percent = 60;
     configure(8, 2, 3, 0, 12, 4);
+    target = sweeps_done + 1;
     commit(serial);
     for (int plane = 0; plane < 4; plane++) queue_packet(serial, 8, 50, 1'b0);
-    wait_sweeps(2, 20000);
+    wait_sweeps(target, 20000);
     check_status(1'b0, "after the mixed sweep");
     writeback_corner_percent = 10;
   endtask
@@ -2344,17 +2347,19 @@ module window_buffer_tb;
 
   task automatic test_writeback_error();
     int serial;
+    int first;
 
     // a write-back before the first bundle
     progress("write-back error: write-back with no bundle waiting");
     configure(4, 2, 3, 0, 12, 3);
+    first = sweeps_done;
     commit(serial);
     while (!sweep_active) @(negedge clk);
     stray_writeback_request = 1'b1;
     while (stray_writeback_request) @(negedge clk);
     check_status(1'b1, "after a stray write-back");
     queue_planes(serial, 4, 3);
-    wait_sweeps(1, 10000);
+    wait_sweeps(first + 1, 10000);
     check_status(1'b0, "after the sweep");
 
     // a write-back one cycle off its slot
@@ -2363,7 +2368,7 @@ module window_buffer_tb;
     wait_sweep_running(serial);
     wait_cycles_until_bundles(10, 5000);
     offslot_request = 1'b1;
-    wait_sweeps(2, 10000);
+    wait_sweeps(first + 2, 10000);
     if (offslot_request) fail("no write-back could be moved off its slot");
     check_status(1'b0, "after the late write-back");
 
@@ -2378,7 +2383,7 @@ module window_buffer_tb;
     while (stray_writeback_request) @(negedge clk);
     check_status(1'b1, "after a write-back during the stall");
     wait_drain_release("the write-back during the stall");
-    wait_sweeps(3, 20000);
+    wait_sweeps(first + 3, 20000);
     check_status(1'b0, "after the stalled sweep");
 
     // a clean sweep clears the bit
@@ -2805,30 +2810,8 @@ module window_buffer_tb;
     progress($sformatf("test %s: both resets released, core period %0.3f ns, ring period %0.3f ns", test_name, core_period_ns, ring_period_ns));
   endtask
 
-  task automatic finish_run();
-    repeat (20) @(negedge clk);
-    if (sweep_active || commit_queue.size() > 0) fail("a sweep or commit is still outstanding at the end");
-    if (ring_sending || ring_queue.size() > 0) fail("ring frames are still outstanding at the end");
-    progress($sformatf("%0d sweeps, %0d refill beats, %0d write-backs, %0d drain beats, %0d core and %0d ring resets, %0d commits dropped",
-                       sweeps_done, refill_beats_taken, writebacks_sent, drain_beats_taken, core_resets - 1, ring_resets - 1, commits_dropped));
-    progress($sformatf("%0d sweeps matched the model's timing, %0d were not compared", sweeps_compared, sweeps_not_compared));
-    if (!failed) $display("BENCH PASS");
-    $finish;
-  endtask
-
-  initial begin
-    initialize();
-    read_plusargs();
-    clk = 1'b0;
-    ring_clk = 1'b0;
-    bench_ready = 1'b1;
-    fork
-      run_core_clock();
-      run_ring_clock();
-      watchdog();
-    join_none
-    power_up();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "refill": test_refill();
       "drain": test_drain();
@@ -2841,8 +2824,44 @@ module window_buffer_tb;
       "random_start": test_random_start();
       "writeback_error": test_writeback_error();
       "reset_cuts": test_reset_cuts();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  task automatic finish_run();
+    repeat (20) @(negedge clk);
+    if (sweep_active || commit_queue.size() > 0) fail("a sweep or commit is still outstanding at the end");
+    if (ring_sending || ring_queue.size() > 0) fail("ring frames are still outstanding at the end");
+    progress($sformatf("%0d sweeps, %0d refill beats, %0d write-backs, %0d drain beats, %0d core and %0d ring resets, %0d commits dropped",
+                       sweeps_done, refill_beats_taken, writebacks_sent, drain_beats_taken, core_resets - 1, ring_resets - 1, commits_dropped));
+    progress($sformatf("%0d sweeps matched the model's timing, %0d were not compared", sweeps_compared, sweeps_not_compared));
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    int first;
+
+    initialize();
+    read_plusargs();
+    clk = 1'b0;
+    ring_clk = 1'b0;
+    bench_ready = 1'b1;
+    fork
+      run_core_clock();
+      run_ring_clock();
+      watchdog();
+    join_none
+    power_up();
+
+    // Run the tests of a comma-separated list one after the other.
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
     finish_run();
   end
 
