@@ -68,7 +68,8 @@
       "+test=wrap +ring_period_ns=10.004",
       "+test=formats,writeback_error",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_cuts +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=reset_cuts +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_offers +verilator+rand+reset+2 +verilator+seed+21"
     ]
   },
   "spec": "doc/interface.rst",

@@ -622,6 +622,8 @@ def bench_sweeps(banks):
         # formats, random start, write-back errors
         (16, 1, 3, 0, 12, 3), (8, 2, 3, 0, 12, 4), (4, 2, 3, 0, 12, 3), (4, 2, 3, 0, 12, 2),
         (16, 4, 3, 0, 12, 6, DRAIN_HELD, HOLD_FOR_WRITEBACK),
+        # refill offered in core resets
+        (16, 1, reset_stride, reset_offset, 12, 2),
     ]
     sweeps += [(4, 2, 3, 0, 12, 1, DRAIN_HELD, HOLD_FOR_TAKE + offset) for offset in range(TAKE_OFFSETS)]
     return [sweep + (DRAIN_HIGH, 0, REFILL_BURST)[len(sweep) - 6:] for sweep in sweeps]

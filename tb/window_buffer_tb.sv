@@ -168,6 +168,9 @@ module window_buffer_tb;
   bit refill_reset_held;
   int refill_unknown_serial;
   bit refill_cut_unknown;
+  int refill_planes_repeated;
+  int refill_reset_offers;
+  int offer_base [4];
 
   // drain sink
   int drain_mode;
@@ -586,7 +589,9 @@ module window_buffer_tb;
     receive_beat(beat);
   endfunction
 
+  // A sweep is live while it runs, while its commit waits, and before its commit is written
   function automatic bit commit_live(input int serial);
+    if (serial > commit_serial) return 1'b1;
     if (sweep_active && int'(sweep.serial) == serial) return 1'b1;
     foreach (commit_queue[i]) begin
       if (int'(commit_queue[i].serial) == serial) return 1'b1;
@@ -1019,6 +1024,7 @@ module window_buffer_tb;
   // next sweep's plane 0. A reset of both domains resets the DMA as well, which closes the packet.
   function automatic void watch_refill_reset(input bit reset_now);
     if (!reset_now) return;
+    if (refill_offering) refill_reset_offers++;
     if (!ring_rst_n) begin
       if (refill_cut_open || refill_cut_unknown) progress("refill: reset of both domains, the open packet is closed");
       refill_cut_open = 1'b0;
@@ -1062,6 +1068,7 @@ module window_buffer_tb;
     end
     for (int i = head_end + 1; i < refill_queue.size(); i++) beats.push_back(refill_queue[i]);
     refill_queue = beats;
+    refill_planes_repeated++;
     progress($sformatf("refill: the plane of commit %0d is sent again after the open packet", refill_queue[0].serial));
   endfunction
 
@@ -2584,6 +2591,176 @@ module window_buffer_tb;
     run_sweep(5000);
   endtask
 
+  // The DMA sends every plane once, so a packet that the block discarded would leave its sweep a
+  // plane short. A reset that stops a sweep with a plane to take while its next plane is offered,
+  // whose packet the block discards, is in reset_cuts.
+  task automatic test_reset_offers();
+    offers_at_power_up();
+    offers_in_idle_reset();
+    offers_after_planes_taken();
+    offers_after_stopped_sweep();
+  endtask
+
+  // count refill beats, discarded packets, repeated planes and framing errors from here on
+  function automatic void start_offer_count();
+    offer_base = '{refill_beats_taken, refill_cut_packets, refill_planes_repeated, frame_errors_seen};
+  endfunction
+
+  // Require each plane of a 2-plane sweep of ROWS 16 to be taken once, and nothing else
+  task automatic check_planes_once(input string where);
+    int beats;
+
+    beats = refill_beats_taken - offer_base[0];
+    if (beats != 32) fail($sformatf("%0d refill beats taken %s, the DMA sent 32", beats, where));
+    if (refill_cut_packets != offer_base[1]) fail($sformatf("a refill packet was discarded %s", where));
+    if (refill_planes_repeated != offer_base[2]) fail($sformatf("a refill plane was sent again %s", where));
+    if (frame_errors_seen != offer_base[3]) fail($sformatf("a framing error was seen %s", where));
+    if (refill_queue.size() > 0 || packet_requests.size() > 0) fail($sformatf("the DMA still holds refill beats %s", where));
+    progress($sformatf("reset offers: 2 planes of 16 beats taken once each %s", where));
+  endtask
+
+  // A commit pending at the end of a core reset is taken in cycle 64 after it, and refill_tready rises 4 cycles later.
+  task automatic check_take_after_reset(input string where);
+    longint ready;
+
+    ready = sweep_ready_cycle - core_reset_end_cycle;
+    if (ready != 68) fail($sformatf("refill_tready first rose in cycle %0d after the core reset %s, not 68", ready, where));
+    progress($sformatf("reset offers: refill_tready first rose in cycle %0d after the core reset", ready));
+  endtask
+
+  // The ring leaves reset 2000 core cycles before the core. Plane 0 is offered from a commit
+  // written while the core is in reset.
+  task automatic offers_at_power_up();
+    int serial;
+    int target;
+
+    progress("reset offers: ROWS 16, STEPS 1, TILES 2 committed while the core is held in reset after power-up");
+    start_offer_count();
+    write_register(ROWS, 16);
+    write_register(STEPS, 1);
+    write_register(TILES, 2);
+    target = sweeps_done + 1;
+    commit(serial);
+    if (rst_n) fail("the commit was accepted after the core left reset");
+    refill_reset_offers = 0;
+    queue_planes(serial, 16, 2);
+
+    // plane 0 offered and refused until the reset ends
+    @(posedge clk);
+    @(posedge clk);
+    if (!refill_tvalid || refill_tready) fail("the first beat of plane 0 is not offered and refused in the core reset");
+    while (!rst_n) @(negedge clk);
+    progress($sformatf("reset offers: the first beat of plane 0 was offered in %0d cycles of the core reset", refill_reset_offers));
+    if (refill_reset_offers < 1000) fail($sformatf("plane 0 was offered in only %0d cycles of the core reset", refill_reset_offers));
+    wait_sweeps(target, 5000);
+    check_take_after_reset("at power-up");
+    check_planes_once("after power-up");
+    check_status_exact(8'h00, "after the sweep that followed power-up");
+  endtask
+
+  // Offer the next sweep's plane 0 before a core reset of an idle core and through it, and commit after the reset
+  task automatic offers_in_idle_reset();
+    int serial;
+    int target;
+    int committed;
+
+    progress("reset offers: plane 0 offered to an idle core from before a 40-cycle core reset, commit after it");
+    start_offer_count();
+    target = sweeps_done + 1;
+    serial = commit_serial + 1;
+    queue_planes(serial, 16, 2);
+    repeat (20) @(negedge clk);
+    if (!refill_offering || refill_tready) fail("the first beat of plane 0 is not offered and refused before the commit");
+    refill_reset_offers = 0;
+    core_reset_pulse(40);
+    if (refill_reset_offers != 40) fail($sformatf("plane 0 was offered in %0d of the 40 reset cycles", refill_reset_offers));
+    commit(committed);
+    if (committed != serial) fail($sformatf("the commit after the reset is %0d, not %0d", committed, serial));
+    wait_sweeps(target, 5000);
+    check_planes_once("after the idle core's reset");
+    check_status_exact(8'h00, "after the sweep that followed the idle core's reset");
+  endtask
+
+  // Reset a sweep that has taken both its planes, with the next commit waiting behind it and its plane 0 offered
+  task automatic offers_after_planes_taken();
+    int first;
+    int serial;
+    int target;
+
+    progress("reset offers: 12-cycle core reset of a sweep with both planes taken, the next sweep's plane 0 offered");
+    lanes_reset_with_core = 1'b1;
+    drain_mode = DRAIN_LOW;
+    commit(first);
+    queue_planes(first, 16, 2);
+    wait_sweep_running(first);
+    while (planes_complete < 2) @(negedge clk);
+    commit(serial);
+    start_offer_count();
+    queue_planes(serial, 16, 2);
+    target = sweeps_done + 1;
+    repeat (20) @(negedge clk);
+    if (!refill_offering || refill_tready || int'(refill_queue[0].serial) != serial) fail("the next sweep's plane 0 is not offered and refused");
+    if (!sweep_active || int'(sweep.serial) != first) fail("the first sweep ended while drain_tready was low");
+    core_reset_pulse(12);
+    drain_mode = DRAIN_HIGH;
+    lanes_reset_with_core = 1'b0;
+    wait_sweeps(target, 5000);
+    if (int'(sweep.serial) != serial) fail($sformatf("the sweep after the reset was commit %0d, not %0d", sweep.serial, serial));
+    check_take_after_reset("of a sweep with both planes taken");
+    check_planes_once("after the reset of a sweep with both planes taken");
+    check_status_exact(8'h00, "after the sweep that followed the reset");
+  endtask
+
+  // Reset a sweep that still waits for its plane 1, and hand the DMA the next sweep's planes in the
+  // reset. The DMA holds them to the first cycle after the reset, where the block must take them as
+  // the next sweep's own.
+  task automatic offers_after_stopped_sweep();
+    int first;
+    int serial;
+    int target;
+    longint reset_start;
+
+    progress("reset offers: 12-cycle core reset of a sweep still owed plane 1, the next sweep's planes offered from the cycle after it");
+    lanes_reset_with_core = 1'b1;
+    drain_mode = DRAIN_LOW;
+    commit(first);
+    queue_planes(first, 16, 1);
+    wait_sweep_running(first);
+    while (planes_complete < 1) @(negedge clk);
+    commit(serial);
+    target = sweeps_done + 1;
+    repeat (20) @(negedge clk);
+    if (refill_offering) fail("a refill beat is offered while the sweep waits for a plane that the DMA withholds");
+
+    // hand over the planes once the core is in reset
+    reset_start = core_reset_start_cycle;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    while (core_reset_start_cycle == reset_start) @(posedge clk);
+    start_offer_count();
+    queue_planes(serial, 16, 2);
+    repeat (12) begin
+      @(posedge clk);
+      if (refill_tvalid) fail("the next sweep's plane 0 is offered in a reset that stopped a sweep with a plane to take");
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (core_reset_end_cycle < core_reset_start_cycle) begin
+      @(posedge clk);
+      if (refill_tvalid && core_reset_end_cycle < core_reset_start_cycle) fail("the next sweep's plane 0 is offered before the reset ends");
+    end
+    if (core_cycle != core_reset_end_cycle || !refill_tvalid) fail("the next sweep's plane 0 is not offered in the first cycle after the reset");
+    progress("reset offers: the next sweep's plane 0 offered from the first cycle after the reset");
+    drain_mode = DRAIN_HIGH;
+    lanes_reset_with_core = 1'b0;
+    wait_sweeps(target, 5000);
+    if (int'(sweep.serial) != serial) fail($sformatf("the sweep after the reset was commit %0d, not %0d", sweep.serial, serial));
+    check_take_after_reset("of a sweep still owed a plane");
+    check_planes_once("after the reset of a sweep still owed a plane");
+    check_status_exact(8'h00, "after the sweep that followed the reset");
+  endtask
+
   // run
 
   function automatic void initialize();
@@ -2681,6 +2858,9 @@ module window_buffer_tb;
     refill_reset_held = 1'b0;
     refill_unknown_serial = 0;
     refill_cut_unknown = 1'b0;
+    refill_planes_repeated = 0;
+    refill_reset_offers = 0;
+    offer_base = '{0, 0, 0, 0};
     drain_mode = DRAIN_HIGH;
     drain_plan = DRAIN_PLAN_HIGH;
     drain_release = 0;
@@ -2810,6 +2990,32 @@ module window_buffer_tb;
     progress($sformatf("test %s: both resets released, core period %0.3f ns, ring period %0.3f ns", test_name, core_period_ns, ring_period_ns));
   endtask
 
+  // Hold both resets for six ring cycles, then release the ring and the DMA, and the core some cycles later
+  task automatic power_up_ring_first(input int core_cycles);
+    reset_dma();
+    fork
+      begin
+        repeat (4) @(negedge clk);
+        judging = 1'b1;
+      end
+      begin
+        repeat (4) @(negedge ring_clk);
+        ring_judging = 1'b1;
+      end
+    join
+    repeat (2) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    fork
+      begin
+        repeat (core_cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+    repeat (3) @(negedge ring_clk);
+    progress($sformatf("test %s: ring reset and DMA released, core reset held for %0d core cycles, core period %0.3f ns, ring period %0.3f ns",
+                       test_name, core_cycles, core_period_ns, ring_period_ns));
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -2824,6 +3030,7 @@ module window_buffer_tb;
       "random_start": test_random_start();
       "writeback_error": test_writeback_error();
       "reset_cuts": test_reset_cuts();
+      "reset_offers": test_reset_offers();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2852,7 +3059,10 @@ module window_buffer_tb;
       run_ring_clock();
       watchdog();
     join_none
-    power_up();
+
+    // The power-up test holds the core in reset long after the ring.
+    if (test_name == "reset_offers") power_up_ring_first(2000);
+    else power_up();
 
     // Run the tests of a comma-separated list one after the other.
     first = 0;
