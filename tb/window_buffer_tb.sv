@@ -171,6 +171,7 @@ module window_buffer_tb;
   int refill_planes_repeated;
   int refill_reset_offers;
   int offer_base [4];
+  int refill_late_packets;
 
   // drain sink
   int drain_mode;
@@ -517,10 +518,14 @@ module window_buffer_tb;
     while (packet_requests.size() > 0) begin
       request = packet_requests.pop_front();
 
-      // The DMA sends no packet of a sweep that a core reset has stopped.
+      // The DMA sends no packet of a sweep that a core reset has stopped, unless a test makes it learn of the reset late.
       if (!commit_live(int'(request.serial))) begin
-        progress($sformatf("refill: commit %0d was stopped, its %0d-beat packet is not sent", request.serial, request.beats));
-        continue;
+        if (refill_late_packets == 0) begin
+          progress($sformatf("refill: commit %0d was stopped, its %0d-beat packet is not sent", request.serial, request.beats));
+          continue;
+        end
+        refill_late_packets--;
+        progress($sformatf("refill: the DMA starts a %0d-beat packet of commit %0d, which the reset has stopped", request.beats, request.serial));
       end
       for (int row = 0; row < int'(request.beats); row++) begin
         for (int i = 0; i < 16; i++) begin
@@ -553,8 +558,8 @@ module window_buffer_tb;
         default: go = 1'b1;
       endcase
 
-      // After a reset that stopped a sweep with a plane to take, start no packet before the reset ends.
-      if (go && reset_now && !refill_packet_open && (refill_reset_owes || refill_reset_unknown)) begin
+      // After a reset that stopped a sweep with a plane to take, start no packet of a later sweep before the reset ends.
+      if (go && reset_now && !refill_packet_open && (refill_reset_owes || refill_reset_unknown) && commit_live(int'(refill_queue[0].serial))) begin
         go = 1'b0;
         if (!refill_reset_held) progress("refill: the next packet waits for the end of the core reset");
         refill_reset_held = 1'b1;
@@ -2599,6 +2604,9 @@ module window_buffer_tb;
     offers_in_idle_reset();
     offers_after_planes_taken();
     offers_after_stopped_sweep();
+    offers_late_in_reset();
+    offers_after_both_resets();
+    for (int offset = 63; offset <= 69; offset++) offers_at_take(offset);
   endtask
 
   // count refill beats, discarded packets, repeated planes and framing errors from here on
@@ -2606,17 +2614,19 @@ module window_buffer_tb;
     offer_base = '{refill_beats_taken, refill_cut_packets, refill_planes_repeated, frame_errors_seen};
   endfunction
 
-  // Require each plane of a 2-plane sweep of ROWS 16 to be taken once, and nothing else
-  task automatic check_planes_once(input string where);
+  // Require each plane of a 2-plane sweep of ROWS 16 to be taken once, after the given number of discarded 16-beat packets
+  task automatic check_planes_once(input string where, input int discarded = 0);
     int beats;
 
     beats = refill_beats_taken - offer_base[0];
-    if (beats != 32) fail($sformatf("%0d refill beats taken %s, the DMA sent 32", beats, where));
-    if (refill_cut_packets != offer_base[1]) fail($sformatf("a refill packet was discarded %s", where));
+    if (beats != 32 + 16 * discarded) fail($sformatf("%0d refill beats taken %s, the DMA sent %0d", beats, where, 32 + 16 * discarded));
+    if (refill_cut_packets - offer_base[1] != discarded) begin
+      fail($sformatf("%0d refill packets discarded %s, not %0d", refill_cut_packets - offer_base[1], where, discarded));
+    end
     if (refill_planes_repeated != offer_base[2]) fail($sformatf("a refill plane was sent again %s", where));
     if (frame_errors_seen != offer_base[3]) fail($sformatf("a framing error was seen %s", where));
     if (refill_queue.size() > 0 || packet_requests.size() > 0) fail($sformatf("the DMA still holds refill beats %s", where));
-    progress($sformatf("reset offers: 2 planes of 16 beats taken once each %s", where));
+    progress($sformatf("reset offers: 2 planes of 16 beats taken once each %s, %0d packets discarded before them", where, discarded));
   endtask
 
   // A commit pending at the end of a core reset is taken in cycle 64 after it, and refill_tready rises 4 cycles later.
@@ -2761,6 +2771,141 @@ module window_buffer_tb;
     check_status_exact(8'h00, "after the sweep that followed the reset");
   endtask
 
+  // Reset a sweep still owed plane 1, and let the DMA, which learns of the reset late, start that
+  // plane in the fifth reset cycle. The packet is open, so the next sweep must discard it.
+  task automatic offers_late_in_reset();
+    int first;
+    int serial;
+    int target;
+    longint reset_start;
+
+    progress("reset offers: 12-cycle core reset of a sweep still owed plane 1, whose plane 1 the DMA starts in the fifth reset cycle");
+    lanes_reset_with_core = 1'b1;
+    drain_mode = DRAIN_LOW;
+    commit(first);
+    queue_planes(first, 16, 1);
+    wait_sweep_running(first);
+    while (planes_complete < 1) @(negedge clk);
+    repeat (20) @(negedge clk);
+    reset_start = core_reset_start_cycle;
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    while (core_reset_start_cycle == reset_start) @(posedge clk);
+    repeat (3) @(posedge clk);
+    start_offer_count();
+    refill_late_packets = 1;
+    queue_packet(first, 16, 5, 1'b0);
+    repeat (2) @(posedge clk);
+    if (!refill_tvalid || !refill_cut_open) fail("the stopped sweep's plane 1 is not offered and open in the reset");
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    drain_mode = DRAIN_HIGH;
+    lanes_reset_with_core = 1'b0;
+    target = sweeps_done + 1;
+    commit(serial);
+    queue_planes(serial, 16, 2);
+    wait_sweeps(target, 5000);
+    check_planes_once("after a reset in which the DMA started the stopped sweep's plane 1", 1);
+    check_status_exact(8'h00, "after the sweep that discarded the stopped sweep's plane 1");
+  endtask
+
+  // Reset both domains while a sweep is still owed plane 1, and release the ring and the DMA
+  // first. The ring's reset seen in the core reset means that the next sweep's plane 0, offered
+  // while the core is still in reset, opens no packet.
+  task automatic offers_after_both_resets();
+    int first;
+    int serial;
+    int target;
+
+    progress("reset offers: reset of both domains of a sweep still owed plane 1, the ring released 600 core cycles before the core");
+    lanes_reset_with_core = 1'b1;
+    drain_mode = DRAIN_LOW;
+    commit(first);
+    queue_planes(first, 16, 1);
+    wait_sweep_running(first);
+    while (planes_complete < 1) @(negedge clk);
+
+    // both resets, the DMA reset once the core is in reset
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    reset_dma();
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    fork
+      begin
+        repeat (600) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+
+    // commit and offer plane 0 while the core is still in reset
+    write_register(STEPS, 1);
+    write_register(TILES, 2);
+    target = sweeps_done + 1;
+    commit(serial);
+    start_offer_count();
+    refill_reset_offers = 0;
+    queue_planes(serial, 16, 2);
+    repeat (2) @(posedge clk);
+    if (rst_n || !refill_tvalid || refill_tready) fail("the first beat of plane 0 is not offered and refused in the core reset");
+    while (!rst_n) @(negedge clk);
+    progress($sformatf("reset offers: plane 0 offered in %0d cycles of the core reset after the ring's", refill_reset_offers));
+    drain_mode = DRAIN_HIGH;
+    lanes_reset_with_core = 1'b0;
+    wait_sweeps(target, 5000);
+    check_take_after_reset("of both domains");
+    check_planes_once("after the reset of both domains");
+    check_status_exact(8'h00, "after the sweep that followed the reset of both domains");
+  endtask
+
+  // Commit in one core reset, offer plane 0, and begin a second reset in a given cycle after the
+  // first, counting its first cycle after as 0. The commit is taken in cycle 64, so a second reset
+  // from cycle 65 on stops a sweep with a plane to take, and plane 0's packet is discarded. The
+  // bench cannot see a take in cycles 64 to 67, so it settles those cases by the sweep that
+  // follows, and this test checks that it settles them as the take cycle says.
+  task automatic offers_at_take(input int offset);
+    int serial;
+    int next;
+    int target;
+    bit taken;
+
+    taken = offset >= 65;
+    progress($sformatf("reset offers: second core reset from cycle %0d after the one in which plane 0 was committed and offered", offset));
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    start_offer_count();
+    target = sweeps_done + 1;
+    commit(serial);
+    queue_planes(serial, 16, 2);
+    repeat (80) @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    while (core_reset_end_cycle < core_reset_start_cycle) @(posedge clk);
+    core_reset_at(core_reset_end_cycle + offset, 12);
+    wait_settled(5000);
+    if (taken != (sweeps_done < target)) begin
+      fail($sformatf("commit %0d %s after a second reset from cycle %0d", serial, taken ? "ran" : "did not run", offset));
+    end
+
+    // a commit taken before the second reset is stopped, and the next sweep discards its plane 0
+    if (taken) begin
+      commit(next);
+      queue_planes(next, 16, 2);
+      wait_sweeps(target, 5000);
+      if (int'(sweep.serial) != next) fail($sformatf("the sweep after the stopped commit was commit %0d, not %0d", sweep.serial, next));
+      check_planes_once($sformatf("after a second reset from cycle %0d", offset), 1);
+    end else begin
+      check_take_after_reset($sformatf("that began in cycle %0d", offset));
+      check_planes_once($sformatf("after a second reset from cycle %0d", offset));
+    end
+    check_status_exact(8'h00, $sformatf("after a second reset from cycle %0d", offset));
+  endtask
+
   // run
 
   function automatic void initialize();
@@ -2861,6 +3006,7 @@ module window_buffer_tb;
     refill_planes_repeated = 0;
     refill_reset_offers = 0;
     offer_base = '{0, 0, 0, 0};
+    refill_late_packets = 0;
     drain_mode = DRAIN_HIGH;
     drain_plan = DRAIN_PLAN_HIGH;
     drain_release = 0;
