@@ -185,7 +185,7 @@ run or flow run that covers the finding.
      - F14's repair opened a refill packet for any beat offered during a core reset before the ring's reset was seen. At power-up with the ring released first and the core held 2,000 more cycles, a DMA that offered plane 0 of a commit of ``ROWS`` 16 and ``TILES`` 2 during the core's reset had that plane discarded and plane 1 framed as plane 0, and ``refill_tready`` then waited for a third packet. A core reset of an idle core did the same to the next sweep's plane 0.
      - high
      - A beat offered during a core reset opens its packet only if the reset stopped a sweep that still had a plane to take (``stopped_owes``, read from the sequencer's ``sweep_preparing`` and ``sweep_running`` and the framing's plane count in the first reset cycle, cleared by the ring's reset seen in the core). After such a reset the DMA offers the next sweep's first beat only from the first cycle after the reset. The interface's Refill section gives the rule.
-     - Bench ``reset_offers`` (the power-up above, an idle core's reset with plane 0 offered, each with a DMA that sends every plane once) and ``reset_cuts``
+     - Bench ``reset_offers`` (the power-up above; an idle core's reset with plane 0 offered; a reset after both planes were taken; a DMA that first offers the stopped sweep's plane 1 in the fifth reset cycle; a reset of both domains that stops a sweep; a second reset in each of cycles 63 to 69 around a commit take in cycle 64; each with a DMA that sends every plane once) and ``reset_cuts`` (a stopped sweep's plane offered at the reset and discarded). On commit 9ec9113 it fails with ``refill_tready is high after all 2 planes of the sweep`` at core cycle 2164
    * - F17
      - Whether a reset of both domains closed an open refill packet depended on the synchronizers, not on the pins. With ``rst_n`` low for one ``ring_clk`` cycle starting one cycle after ``ring_rst_n`` fell, the core left reset before the ring's reset reached it and the packet stayed open. A core reset five ``clk`` cycles after a short ring reset, with the pins never low together, still saw the ring's reset and closed a packet whose rest the DMA then sent.
      - medium
@@ -195,7 +195,7 @@ run or flow run that covers the finding.
      - The reference model and the RTL differed in three cycles, so the bench held only the sweeps on which the two agreed. With ``ROWS`` 16, ``STEPS`` 4, ``STRIDE`` 0, ``OFFSET`` 0 and a round trip of 8, tiles 0 to 5 took 1,044 cycles on the RTL and 1,059 in the model, because the model let ``refill_tready`` rise for plane ``m`` one cycle after tile ``m - 2``'s first grant, the RTL two. The model also offered a freed refill buffer place one cycle sooner than the RTL. The plan gave neither cycle. The model wrote drain words into their places at the end of G+5, against G+6 in the plan's pipeline table, so its drain beats left one cycle early.
      - medium
      - The plan now gives each cycle as the RTL has it (issue rules and pipeline), and the model follows it. The model writes the timing of every bench sweep that it can represent into ``tb/window_buffer_model_figures.sv`` (``make model``), and the bench compares each such sweep with it.
-     - Every bench run (199 sweeps held to the model, 86 not compared, each with its reason); ``make bench-model-selftest`` (spans one cycle long fail the bench)
+     - Every bench run (212 sweeps held to the model, 111 not compared, each with its reason); ``make bench-model-selftest`` (spans one cycle long fail the bench)
    * - G1
      - The README and run r17's record named a tag ``v1.0`` that never reached the repository, so release 1.0 could not be found from its name.
      - low

@@ -289,9 +289,10 @@ next ``refill_tlast`` is taken and discarded.
 
 A core reset alone leaves the DMA running, and AXI4-Stream obliges it to
 finish the packet on the bus. The core reset stops the sweep whose commit
-the core took before it entered reset, and that sweep still has a plane to
-take if fewer than ``TILES`` of its planes were complete then. A refill
-packet is open at a core reset in two cases:
+the core took before it entered reset. That sweep still has a plane to
+take if fewer than ``TILES`` of its planes had been taken whole by then
+(``ROWS`` beats with ``refill_tlast`` on the last, whether or not their
+words were written). A refill packet is open at a core reset in two cases:
 
 * one of its beats has been taken and its last beat has not when the reset
   arrives;
