@@ -310,9 +310,10 @@ the rest of the open packet once the next sweep has started, like any beat,
 and discards it: none of its beats enters a plane, and it does not set
 ``FRAME_ERROR``. The next packet is plane 0 of that sweep.
 
-A beat offered during any other core reset, with the core idle or every
-plane of the stopped sweep taken, belongs to the next sweep. The block takes
-it once that sweep has started, as the first beat of plane 0. A reset of
+With no packet open, a beat offered during any other core reset (the core
+idle, or every plane of the stopped sweep taken) belongs to the next sweep.
+The block takes it once that sweep has started, as the first beat of
+plane 0. A reset of
 both domains (see `Resets`_) closes any open packet, since the DMA is reset
 with them. After such a reset, or a core reset with no refill packet open,
 the next sweep frames its first packet as plane 0.
