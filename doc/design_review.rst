@@ -180,12 +180,12 @@ run or flow run that covers the finding.
      - The monitor keep-out was centred one third of the core's width from the core's west edge (x 79.92 um) instead of one third of the block's width from its west edge (x 79.20 um), and the floorplan check computed its target the same way with a 0.5 um tolerance, so it could not see the 0.72 um offset.
      - medium
      - The floorplan places the blockage, the M1 to M4 obstructions and the cut rows at x 69.20 to 89.20 um, and ``scripts/check_floorplan.tcl`` takes its target from the die outline with a 0.01 um tolerance. The hand-off checks' constants follow.
-     - ``make check-floorplan-selftest`` (the keep-out moved 0.72 um east fails ``keepout_place``); ``check_floorplan`` on runs r33 and r34
+     - ``make check-floorplan-selftest`` (the keep-out moved 0.72 um east fails ``keepout_place``); ``check_floorplan`` on runs r33 to r36
    * - F16
      - F14's repair opened a refill packet for any beat offered during a core reset before the ring's reset was seen. At power-up with the ring released first and the core held 2,000 more cycles, a DMA that offered plane 0 of a commit of ``ROWS`` 16 and ``TILES`` 2 during the core's reset had that plane discarded and plane 1 framed as plane 0, and ``refill_tready`` then waited for a third packet. A core reset of an idle core did the same to the next sweep's plane 0.
      - high
      - A beat offered during a core reset opens its packet only if the reset stopped a sweep that still had a plane to take (``stopped_owes``, read from the sequencer's ``sweep_preparing`` and ``sweep_running`` and the framing's plane count in the first reset cycle, cleared by the ring's reset seen in the core). After such a reset the DMA offers the next sweep's first beat only from the first cycle after the reset. The interface's Refill section gives the rule.
-     - Bench ``reset_offers`` (the power-up above; an idle core's reset with plane 0 offered; a reset after both planes were taken; a DMA that first offers the stopped sweep's plane 1 in the fifth reset cycle; a reset of both domains that stops a sweep; a second reset in each of cycles 63 to 69 around a commit take in cycle 64; each with a DMA that sends every plane once) and ``reset_cuts`` (a stopped sweep's plane offered at the reset and discarded). On commit 9ec9113 it fails with ``refill_tready is high after all 2 planes of the sweep`` at core cycle 2164
+     - Bench ``reset_offers`` (the power-up above; an idle core's reset with plane 0 offered; a reset after both planes were taken; a DMA that first offers the stopped sweep's plane 1 in the fifth reset cycle; a reset of both domains that stops a sweep; a second reset in each of cycles 63 to 69 around a commit take in cycle 64; each with a DMA that sends every plane once) and ``reset_cuts`` (a stopped sweep's plane offered at the reset and discarded). On commit 9ec9113 it fails with ``refill_tready is high after all 2 planes of the sweep`` at core cycle 2164. The netlist bench ran it on the final netlists of runs r35 and r36
    * - F17
      - Whether a reset of both domains closed an open refill packet depended on the synchronizers, not on the pins. With ``rst_n`` low for one ``ring_clk`` cycle starting one cycle after ``ring_rst_n`` fell, the core left reset before the ring's reset reached it and the packet stayed open. A core reset five ``clk`` cycles after a short ring reset, with the pins never low together, still saw the ring's reset and closed a packet whose rest the DMA then sent.
      - medium

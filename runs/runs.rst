@@ -348,3 +348,23 @@ corner, hold at the fast one. They rest on the SRAM's typical-only Liberty
      - 0 (detailed route and ECO route)
      - 0 beyond a stock block's markers (61,542)
      - 8,901 final
+   * - r35_grade_1060 (release 1.4)
+     - a980d7e: ``make gds`` from a fresh clone with an empty ``build/``; hand-off, own checks and sign-off by hand at 71691df, whose flow inputs are the same
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's own rows, now committed); every own check passes but ``make clock_report`` (worst port register 38.3 ps from the mean at SS, bound 30; sign-off's limit of 47.15 ps passes)
+     - +11.1 final, no Vt swap needed (sign-off: +11.1 func SS)
+     - 0 final
+     - +5.9 final (sign-off: +5.9 at FF, +13.1 at TT, +16.6 at SS)
+     - 0 (detailed route and ECO route)
+     - 0 beyond a stock block's markers (61,171)
+     - 8,705 final
+   * - r36_grade_1150 (release 1.4)
+     - a980d7e: ``make gds GRADE=1150`` from a fresh clone with an empty ``build/``; hand-off, own checks and sign-off by hand at 71691df
+     - 10
+     - sign-off: ``SIGNOFF PASS``, 28 checks pass; ``--release`` on the same database: ``SIGNOFF PASS``, 29 checks pass (record compared with the run's rows, now committed); every own check passes but ``make clock_report`` (worst port register 32.1 ps from the mean at SS, bound 30; sign-off's limit of 43.5 ps passes)
+     - +6.4 final, after the Vt swap of 17 cells (+1.0 after the ECO's route; sign-off: +6.4 func SS)
+     - 0 final
+     - +4.5 final in the flow's extraction (sign-off: +6.3 at FF, +13.3 at TT, +16.8 at SS)
+     - 0 (detailed route and ECO route)
+     - 0 beyond a stock block's markers (61,344)
+     - 8,844 final
